@@ -1,0 +1,273 @@
+Design review
+=============
+
+Each fault found in the architecture plan is listed with its failing case,
+the fix that the design now carries, and the test or run that covers it (edges
+count from the issue handshake, A is the wait for the next window, and a run
+marked planned does not exist yet).
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - item
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - B0 writes R5.x and B1 reads it, accepted at edges 0 and 1. B1's hazard
+       compare ran before B0 was in the hazard table, so B1 read the old R5.x
+       at edge 8 and B0 wrote it at edge 19.
+     - serious
+     - Every accepted bundle enters the hazard table at swizzle stage 1 in
+       issue order. A read of a register that a bundle in windows w - 1 to
+       w - WDELAY writes is forwarded from that bundle's result buffer.
+     - bench run ``hazards``, dependent pairs at distances 1 to 4, back to
+       back and with gaps of 1 to 3 cycles (planned)
+   * - 2
+     - Bundles accepted at edges 0 and 4 with A = 2. B1 reloaded swizzle
+       stage 2 at edge 6, and the banks read B1's cycle-2 addresses for B0.
+     - serious
+     - One command per window carries all three read addresses of every
+       bank, and the lane sequences the reads by phase from its input
+       register.
+     - bench run ``bursts``, back-to-back bundles with distinct addresses in
+       all three read cycles of every bank (planned)
+   * - 3
+     - With ``issue_valid`` held at 1, the queue and both swizzle stages
+       filled. A bundle accepted at edge 8 launched at edge 28 (20 cycles),
+       and the second bundle of a burst took 14.
+     - serious
+     - ``issue_ready`` is a register that admits a bundle only when no
+       accepted bundle is left in the top, so no earlier than the first read
+       edge of the bundle ahead. The queue has one entry.
+     - latency of at most 12 asserted on every bundle of every bench run,
+       ``workload`` and ``bursts`` included (planned)
+   * - 4
+     - A PV user issued 4 edges after its producer took 13 to 15 cycles. A
+       read after write that waited for the bank write took 20 to 23.
+     - serious
+     - Forwarding from the result buffers, a wait of one window only for PV
+       and distance-1 forwarding when NEAR is 2, and the admission rule.
+     - bench runs ``pv_chain`` and ``hazards`` with the latency assertion
+       (planned)
+   * - 5
+     - A reject registered at core edge 6 was high only until edge 7. The
+       control domain samples at core edges 6 and 8, so the error bit, the
+       interrupt and the reject count were lost.
+     - serious
+     - Status crosses as levels, sticky bits and counters, and commands as
+       levels held for a whole control cycle. The cause bits live in the core
+       domain.
+     - bench run ``error_parity``, errors on both core-edge parities with the
+       cause bits, counters and ``ctl_irq`` checked after each (planned)
+   * - 6
+     - Work-item 3 of bundle N left at cycle t and a two-cycle core reset hit
+       the lanes at t + 3 and t + 4. The ALU's results came at t + 5 and
+       t + 6 with nothing due, and the block halted on a result error. With a
+       longer reset they came during reset.
+     - serious
+     - Lanes ignore ``rslt_`` during a core or soft reset and for
+       ALU_LATENCY + 4 edges after it, and neither check nor capture it then.
+     - bench run ``core_reset``, a core reset alone in mid-traffic with the
+       ALU still returning results, no error after it and a bundle accepted
+       at R + 2 (planned)
+   * - 7
+     - Bundle N was rejected at edge 2. The stop went through the control
+       domain and ``issue_ready`` fell near edge 5, so up to four later
+       bundles ran with the wrong PV and over N's sources.
+     - serious
+     - A reject stops issue at its stage 2 edge in the core domain. Under the
+       admission rule no bundle is ever accepted behind one still in the
+       swizzle stages.
+     - bench run ``reject``, a rejected bundle in mid-traffic with nothing
+       after it executed and the counters and status checked (planned)
+   * - 8
+     - A 15 um SRAM channel mouth gives about 547 usable M3 and M5 tracks for
+       512 data nets (94%), and 1,024 nets (187%) with the hold registers in
+       the channel.
+     - serious
+     - 22 um channels with about 800 usable tracks (64%), and the hold
+       registers north of the mouths.
+     - lane global route with no overflow, with its congestion map of the
+       SRAM channels committed (planned)
+   * - 9
+     - In a 97 x 190 um lane the SRAMs take 30.5%, which leaves 3,228 um2 at
+       48% for about 25,000 cells. That gave 53 to 58% after the clock tree.
+     - serious
+     - A lane of 110.88 x 200 um, with the final outline set by trial
+       placement and recorded in the runs.
+     - the project's utilization check (``scripts/check_floorplan``) on the
+       placed and the final lane (planned)
+   * - 10
+     - The clock trunk and the broadcast ran east-west on M7, which is
+       vertical in the kit.
+     - serious
+     - The trunk runs on M6 with the double-width rule and the window
+       commands run on M6. M7 carries only drops.
+     - the top's clock tree and routing runs (planned)
+   * - 11
+     - At 1.3 to 1.5 W/mm2 over the lanes, point-source bumps give about 2.2
+       to 2.5% of drop in the top against a 2.0% share.
+     - serious
+     - 0.5% for the lane and 2.5% for the top as the locked limits, bumps
+       modelled under their pads, and extra M8 straps over the SRAM rows.
+     - the sign-off IR checks of ``rrx_lane`` and ``rrx_top`` (planned)
+   * - 12
+     - With the lane clock pin where the two inner macros meet, the clock ran
+       84 um north to its first buffer and back down the channels to the
+       SRAMs and the input register, adding 60 to 70 ps.
+     - serious
+     - A 10 um row strip under the macros holds the clock root, the ICGs and
+       the input register, with ``core_clk`` in the middle of the south edge.
+     - the project's insertion and skew check at both levels (planned)
+   * - 13
+     - Read literally, a PV user was held until the results had returned,
+       which cost two or three windows.
+     - minor
+     - The wait is exactly one window, and only when NEAR is 2.
+     - bench run ``pv_chain`` with the latency assertion (planned)
+   * - 14
+     - The next command reloads the lane input register at C(w) + 4, while
+       work-items 1 to 3 still need the selects and literals up to C(w) + 8.
+     - minor
+     - Staging also copies the selects, modifiers and literals (212 bits),
+       and the lane's flip-flop estimate includes them.
+     - bench runs ``workload`` and ``bursts`` (planned)
+   * - 15
+     - Checked against the DMACR and DMASR tables of the AXI DMA IP usage
+       notes, section 1, the plan's bits differed in the polarity of Halted,
+       in which bits are write-one-to-clear, and in having an error clear
+       RS.
+     - minor
+     - Halted has the table's polarity, the cause bits are read-only, only
+       Err_Irq is write-one-to-clear, and an error leaves RS alone.
+     - bench runs ``run_stop``, ``reject`` and ``result_errors`` (planned)
+   * - 16
+     - The requirements give ``issue_`` only an input delay, so the 470 ps
+       output budget on ``issue_ready`` has no source.
+     - minor
+     - None in the design. The budget is a decision of the plan and is held
+       in the top's sign-off configuration.
+     - the top's sign-off timing of port budgets (planned)
+   * - 17
+     - Latency could be read to the launch of the first operand or to its
+       capture by the ALU.
+     - minor
+     - Latency is counted from the issue handshake edge h to the launch edge
+       T of work-item 0.
+     - the latency assertion of the bench (planned)
+   * - 18
+     - Mirrored macros placed flush with the lane edge put their M4 pins half
+       a track off the grid.
+     - minor
+     - The macros are placed on the M4 track grid.
+     - the project's floorplan check (``scripts/check_floorplan``) and the
+       lane global route (planned)
+   * - 19
+     - The SRAM's 50 ps input hold at every corner takes about five buffers
+       on each of 552 SRAM inputs, 2,760 a lane.
+     - minor
+     - The SRAMs are clocked about 50 ps ahead of the registers that drive
+       them, so clock-to-Q covers the hold. The plan's offset in the other
+       direction would add to the hold requirement.
+     - lane sign-off hold at the fast corner (planned)
+   * - 20
+     - A result that came late was written into the next bundle's slot,
+       because the lane wrote on its own timing.
+     - minor
+     - Lanes write only on the top's write command, at the same edge in all
+       lanes. An unexpected result is a result error and is not captured.
+     - bench run ``result_errors`` (planned)
+   * - 21
+     - The core reset ran about 1 mm from the west end to lane 7.
+     - minor
+     - The core synchronizer sits in the middle of the strip, and each lane
+       takes the reset through one register stage under it, with a 300 ps
+       budget into the lane.
+     - bench run ``core_reset`` and the top's sign-off timing (planned)
+   * - 22
+     - Synchronizers that asserted on the clock left the ready outputs high
+       for two cycles after the reset pin fell.
+     - minor
+     - The ready outputs are gated by the asynchronous stage and fall with
+       the pin. The logic takes reset at a clock edge (case a below).
+     - bench runs ``core_reset`` and ``ctrl_reset`` (planned)
+   * - 23
+     - With 6 lanes the top is about 3:1 instead of 4:1.
+     - minor
+     - None needed. The outline follows the lane count, which the
+       requirements allow from 6 to 8.
+     - the top floorplan once the first synthesis has set ``NUM_LANES``
+       (planned)
+   * - 24
+     - An insertion of 550 ps left 45 ps under the 595 ps cap for the kit
+       update's wire capacitance.
+     - minor
+     - Every ``core_clk`` sink lies in one 100 ps window that ends at 540 ps,
+       which keeps 55 ps.
+     - the project's insertion and skew check on the frozen and the ECO
+       builds (planned)
+   * - 25
+     - OpenSTA passes no edge through an ICG whose test enable is held at 1,
+       so a flow that fixes ``scan_en`` leaves the gated registers untimed.
+     - minor
+     - The flow's constraints leave ``scan_en`` free, and the sign-off modes
+       hold it by case analysis.
+     - sign-off timing in ``func`` and ``shift`` (planned)
+
+Further cases
+-------------
+
+These cases were found by reading the plan after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - item
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - a
+     - Reset assertion reached the synchronous-reset logic asynchronously, so
+       lanes could take reset in different cycles. A bank write due at edge T
+       was dropped in some lanes and done in others. ``issue_ready``, a
+       synchronous-reset register, stayed high at the first edge in reset.
+     - serious
+     - The synchronizer also synchronizes assertion, with two plain flops
+       behind the asynchronous pair. One register stage per lane and an
+       identical one for the top's logic make every part take reset at the
+       same edge. The ready outputs are gated by the asynchronous stage and
+       fall at once.
+     - bench run ``core_reset`` (planned)
+   * - b
+     - The soft reset did not reach the lanes, so a lane's result error could
+       not be cleared, and a soft reset in mid-traffic was undefined.
+     - serious
+     - The soft reset stops issue and lets the bundles in flight finish. It
+       then resets the top's core logic and every lane at one edge through
+       the per-lane reset registers. CTRL.Reset reads 1 until it is done.
+     - bench runs ``soft_reset`` and ``result_errors`` (planned)
+   * - c
+     - With a separate result capture stage, ALU_LATENCY 7 gave stale PV,
+       forwarded and written data.
+     - serious
+     - Results are captured straight into the result buffers, and WDELAY and
+       NEAR follow from ALU_LATENCY for 2 to 7.
+     - the latency sweep, the bench rebuilt at ALU_LATENCY 2 to 7
+       (``make test-latency``, planned)
+   * - d
+     - The error state after a reset of one domain alone had conflicting
+       definitions.
+     - minor
+     - The cause bits and the error stop live together in the core domain,
+       survive a control reset, and are cleared together by a core or soft
+       reset. Err_Irq is 0 after a control reset and is not raised again by
+       causes already set. A core reset keeps Err_Irq.
+     - bench runs ``ctrl_reset`` and ``core_reset`` (planned)

@@ -1,0 +1,620 @@
+Guilin-RRX plan
+===============
+
+Guilin-RRX is the register read and swizzle crossbar of one VLIW shader SIMD,
+built on ASAP7 for a 1,066 MHz core clock. Each of its ``NUM_LANES`` lanes
+(8 planned, 6 to 8 allowed) reads four component banks of the vec4 register
+file, picks each of a bundle's twelve operands from the read words, the
+previous bundle's results or the bundle's literals, applies absolute value and
+negate, and sends the operands of one work-item per cycle to its ALU. The
+results come back on ``rslt_`` and are written to the banks when the top
+commands it. At full rate every lane takes one bundle per four cycles, which is
+12 operands per lane per cycle and 96 with eight lanes.
+
+Ports, cycle timing, the hazard rules and the registers are specified in
+"Guilin-RRX interface". This plan gives the structure, the floorplan, the
+clocks, the power grid and the budgets, and derives the main sizes.
+
+Levels and units
+----------------
+
+The design has two levels. ``rrx_top`` holds the shared logic in a strip along
+the south edge, and ``NUM_LANES`` copies of the hardened partition
+``rrx_lane`` stand in one row above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - level
+     - unit
+     - function
+   * - ``rrx_top``
+     - ``rrx_issue_queue``
+     - bundle queue, one entry of 332 bits
+   * - ``rrx_top``
+     - ``rrx_swizzle``
+     - two stages, the first for address compare, first appearance and
+       hazard compare, the second for read cycles, operand selects and reject
+   * - ``rrx_top``
+     - ``rrx_scheduler``
+     - window phase, admission and ``issue_ready``, hazard table, forwarding
+       and waits, run/stop, error stop, soft reset sequence, window commands
+   * - ``rrx_top``
+     - ``rrx_ctrl_regs``
+     - AXI4-Lite slave, control and status registers, ``ctl_irq``, on
+       ``ctrl_clk``
+   * - ``rrx_top``
+     - ``rrx_reset_sync``
+     - reset synchronizer, one for each clock domain
+   * - ``rrx_lane``
+     - ``rrx_bank_ram``
+     - wrapper of ``fakeram_256x128``, one per component bank
+   * - ``rrx_lane``
+     - ``rrx_clock_gate``
+     - wrapper of the kit's ICG, one per SRAM clock and per register group
+   * - ``rrx_lane``
+     - ``rrx_xbar``
+     - work-item field select, component crossbar over 12 read words,
+       4 literals and 8 result-buffer slots, modifiers, operand registers
+   * - ``rrx_lane``
+     - ``rrx_result_buf``
+     - two result buffers, result check, PV and forwarding sources, bank
+       write data
+
+The lane input register and the hold and staging registers belong to
+``rrx_lane`` itself.
+
+Pipeline
+--------
+
+Every lane runs the same four-cycle bank window. A window has a command edge
+C(w), three read edges and a write edge, which is also the next window's
+command edge. A bundle accepted at edge h passes these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - edge
+     - level
+     - event
+   * - h
+     - top
+     - bundle captured in the queue entry
+   * - h + 1
+     - top
+     - swizzle stage 1 registered
+   * - h + 2
+     - top
+     - swizzle stage 2 registered, reject decided, counters updated
+   * - C(w), at least h + 3
+     - lane
+     - window command captured by the lane input register
+   * - C(w) + 1 to C(w) + 3
+     - lane
+     - bank reads 0, 1 and 2, with words 0 and 1 registered in the hold
+       registers at C(w) + 2 and C(w) + 3
+   * - C(w) + 4
+     - lane
+     - read word 2, hold registers, selects and literals loaded into staging
+   * - T = C(w) + 5 to T + 3
+     - lane
+     - operands of work-items 0 to 3 launched on ``opnd_``
+   * - T + i + L
+     - lane
+     - result of work-item i captured in the bundle's result buffer
+   * - C(w + WDELAY + 1)
+     - lane
+     - bank write of the bundle's results in every lane
+
+Latency from h to T is 8 to 11 cycles for a bundle that does not wait and
+12 for one that waits a window on PV or forwarding. The top sends a command
+to every lane in every window, with its enables at 0 when the window is empty.
+The command is 360 bits (``bcast_`` in "Guilin-RRX interface", section Lane
+ports).
+
+Bundle queue
+~~~~~~~~~~~~
+
+The "Guilin-RRX architecture plan", section Pipeline, provided two queue
+entries. Under the admission rule a bundle is accepted no earlier than the
+first read edge of the bundle ahead, which is the edge after that bundle has
+left the top. A second bundle can
+therefore never be accepted while one is still in the queue or the swizzle
+stages, and a second entry would never fill. We decided on one entry. It holds
+the bundle from its acceptance edge h to its command edge C(w), and the swizzle
+stages carry only what they compute.
+
+ALU round trip
+~~~~~~~~~~~~~~
+
+Results are captured straight from ``rslt_`` into the result buffers, with no
+separate capture register, so every ``ALU_LATENCY`` (L) from 2 to 7 works.
+Both derived numbers follow from the timeline above.
+
+* A bundle d windows later launches work-item i at T + 4d + i. It can take the
+  writer's result of that work-item from the buffer only if the result was
+  captured at an earlier edge, so T + i + L < T + 4d + i, which gives
+  4d >= L + 1 and NEAR = ceil((L + 1) / 4). A PV user or a distance-1
+  forwarder waits one window when NEAR is 2.
+* The bank write of the bundle in window w is at C(w) + 4*WDELAY + 4. It must
+  come after the capture of work-item 3 at T + 3 + L = C(w) + 8 + L, so
+  4*WDELAY > L + 4 and WDELAY = ceil((L + 5) / 4).
+* It must also come before the bundle after next overwrites the buffer. That
+  bundle is at least two windows later and captures its first result no earlier
+  than C(w) + 13 + L. Since 4*WDELAY <= L + 8, the write is always in time,
+  and the forwarding reads at T + 4d + i, d <= WDELAY, are too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 24 22 24
+
+   * - L
+     - NEAR
+     - WDELAY
+     - last capture, C(w) +
+     - bank write, C(w) +
+     - earliest overwrite, C(w) +
+   * - 2
+     - 1
+     - 2
+     - 10
+     - 12
+     - 15
+   * - 3
+     - 1
+     - 2
+     - 11
+     - 12
+     - 16
+   * - 4
+     - 2
+     - 3
+     - 12
+     - 16
+     - 17
+   * - 5
+     - 2
+     - 3
+     - 13
+     - 16
+     - 18
+   * - 6
+     - 2
+     - 3
+     - 14
+     - 16
+     - 19
+   * - 7
+     - 2
+     - 3
+     - 15
+     - 16
+     - 20
+
+With a capture register in front of the buffers every capture moves one edge
+later. At L = 7 the last capture would fall on the write edge C(w) + 16 and a
+reader at distance 2 would need the result one edge before it arrives, which
+is why that stage was removed.
+
+Resets
+~~~~~~
+
+Each domain's synchronizer asserts its first pair of flops at once and follows
+them with two plain flops, so the domain's logic takes reset and leaves it at a
+clock edge. The core synchronizer sits in the middle of the strip. One register
+stage under each lane drives that lane's ``core_rst_n``, and an identical stage
+drives the top's core logic, so the top and every lane take reset at the same
+edge. The ready outputs are gated by the asynchronous stage and fall with the
+reset pin. The soft reset uses the same per-lane stages once the bundles in
+flight have finished. The control synchronizer sits at the west end. The edge
+counts are given in "Guilin-RRX interface", section Resets.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane is planned at 110.88 x 200 um. The final outline comes from trial
+placement at 48% utilization and is recorded in the runs.
+
+From south to north the lane has a row strip, a row of four SRAMs and the
+logic area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - region
+     - size (um)
+     - contents
+   * - south row strip
+     - 110.88 x 10
+     - lane input register, clock root, ICGs and reset fan-out, with the
+       ``bcast_``, ``stat_``, ``scan_``, ``core_rst_n`` and ``core_clk``
+       (middle) pins
+   * - SRAM row
+     - 110.88 x 84
+     - four ``fakeram_256x128`` in two facing pairs, a 22 um pin channel in
+       each pair
+   * - logic area
+     - 110.88 x 106
+     - hold and staging registers at the channel mouths, the crossbar above
+       them, and the result buffers and operand registers along the north
+       edge under the ``opnd_`` and ``rslt_`` pins
+
+**Width.** The SRAMs are 16.72 x 84 um with every pin on one long edge on M4.
+The two macros of a pair face each other across their channel. The outer
+macros are flush with the west and east edges, and the two inner ones abut, so
+
+   width = 4 x 16.72 + 2 x 22 = 110.88 um.
+
+The macros are mirrored so that address and control pins are at the south end
+and read data at the north end, and they are placed on the M4 track grid.
+
+**Height.** Utilization counts cells, taps and macros over the core. The four
+SRAMs take 4 x 16.72 x 84 = 5,618 um2. For about 25,000 cells we count about
+0.2 um2 a cell once scan, buffers and the clock tree are in (a scan flop is
+0.36 um2, and about a fifth of the cells are flops), which is about
+5,000 um2. The core needed at 48% is then
+
+   (5,618 + 5,000) / 0.48 = 22,120 um2, and 22,120 / 110.88 = 199.5 um,
+
+so the lane is 200 um tall: 10 um of row strip, 84 um of SRAM and 106 um of
+logic. At 110.88 x 200 = 22,176 um2, 48% leaves 0.48 x 22,176 - 5,618 =
+5,027 um2 for cells and taps. The cell-area figure is an estimate until the
+first synthesis.
+
+**Channel width.** Each channel carries 256 read-data and 256 write-data nets
+between its two macros and the logic north of them. They run north on the
+vertical layers M3 (pitch 0.036 um) and M5 (pitch 0.048 um), since the macros
+block M1 to M4. We count 75% of the tracks as usable, which is the platform's
+global-route layer adjustment of 0.25 and leaves room for the M5 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 20 20
+
+   * - channel
+     - M3 tracks
+     - M5 tracks
+     - usable (75%)
+     - 512 nets
+     - 1,024 nets
+   * - 15 um
+     - 416
+     - 312
+     - 546
+     - 94%
+     - 187%
+   * - 22 um
+     - 611
+     - 458
+     - 802
+     - 64%
+     - 128%
+
+The 15 um row matches the 547 tracks and 94% of "Design review of the
+architecture plan", serious finding 8. At 22 um the data nets use about two
+thirds of the usable tracks, which leaves room for pin access and the address
+nets at the south end. Hold registers inside the channel would double the count
+to 1,024 nets and overflow even 22 um, so they stay north of the mouths.
+
+**Pins.** The 360 ``bcast_`` inputs and the scan, status, reset and clock pins
+lie on the south edge. The 516 ``opnd_`` and ``rslt_`` pins lie on the north
+edge, ordered slot by slot (X, Y, Z, W) so that each slot's three operands and
+its result sit together. The edge has 2,310 M5 tracks, so the north pins take
+about one track in four. The lane routes on M1 to M5 and leaves M6 and M7 to
+the top.
+
+Top
+~~~
+
+The top is planned at about 935 x 225 um. The lanes stand in lane order along
+the north edge, lane 0 at the west end, separated by channels of about 5 um
+that carry wiring only (12 um at most). The strip along the south edge is
+20 um tall.
+
+   width = 8 x 110.88 + 7 x 5 + about 13 of margin = 935 um
+
+   height = 200 + 20 + about 5 of margin = 225 um
+
+The aspect is about 4.2:1. Channels at their 12 um limit would make the top
+984 um wide. With fewer lanes the top shortens and its aspect falls below 4:1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``NUM_LANES``
+     - width (um)
+     - aspect
+   * - 8
+     - 935
+     - 4.2:1
+   * - 7
+     - 819
+     - 3.6:1
+   * - 6
+     - 703
+     - 3.1:1
+
+Each lane's ``opnd_`` and ``rslt_`` pins at the top lie straight above the
+lane's own. Queue, swizzle, scheduler and the core reset synchronizer sit in
+the middle of the strip under the ``issue_`` pins. The control registers and
+the control reset synchronizer sit at the west end beside the clock pins,
+with ``ctl_`` and the reset pins on the west edge. M6 is horizontal and M7
+vertical in this kit. The top runs its east-west wires (clock trunk, window
+commands) on M6 over the strip and the south part of the lanes, uses M4 inside
+the strip, and uses M7 for drops. The window command leaves the stage 2
+registers in the middle of the strip and reaches every lane's input register
+over at most about 470 um of repeated wire.
+
+Clocks
+------
+
+``core_clk`` enters at the southwest corner, where the shader core's clock
+spine fixes it. The top builds a trunk along the strip on M6 at double width
+and spacing, and drops on M7 to each lane's clock pin and to the strip's
+register groups. Each lane builds its own tree from the root in its row strip.
+Lane 7's clock pin is about 873 um east of the corner pin, which makes its
+path about 900 um long.
+
+At SS with late derate the budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - budget
+   * - pin to lane 7's clock pin
+     - 370 ps at most
+   * - lane clock pin to its sinks
+     - 170 ps at most
+   * - every ``core_clk`` sink, strip and all lanes
+     - one 100 ps window, 440 to 540 ps
+   * - left under the 595 ps insertion cap
+     - 55 ps
+   * - ``ctrl_clk`` sinks
+     - the same window, cap 714 ps
+
+The far lane sets the window's end at 370 + 170 = 540 ps, and the nearer lanes
+and the strip are delayed to match it. The 55 ps kept under the cap is for the
+kit update's 12% more wire capacitance on M2 to M7. It covers a rise of 10% of
+the whole insertion. The real rise is below 12% because part of every stage's
+delay is the cell's own, and the ECO build's clock check confirms it.
+``ctrl_clk`` enters beside ``core_clk`` and feeds only the west end. Its sinks fall in the same window, so the synchronous crossings
+between the domains see only local skew.
+
+SRAM clock
+~~~~~~~~~~
+
+The SRAM needs its inputs held 50 ps after its clock at every corner. We clock
+each SRAM about 50 ps ahead of the lane registers that drive its address,
+control and write-data pins. The hold check then asks only that clock-to-Q and
+wire exceed the 10 ps hold uncertainty. With the clocks aligned it would take
+about five hold buffers on each of the 552 SRAM inputs, 2,760 a lane. The
+early clock is taken from the address and write-data paths, which have room
+(see Timing budgets), and it adds to the read path's slack. The "Guilin-RRX
+architecture plan", section Clocks, puts the SRAM clock 50 ps after the
+registers. A later SRAM clock adds to the hold requirement instead of removing
+it, so we reversed the offset. The SRAM clock pins lie inside the 100 ps window
+like every other sink.
+
+Power grid and IR drop
+----------------------
+
+The lane has M1 and M2 rails and M5 straps, which are its power pins and cross
+the SRAMs' M4 power pins. The top has an M8 and M9 mesh, with extra M8 straps
+over the SRAM rows where the current is densest, and via stacks down to the
+lane straps and the strip's rails. VDD and VSS bumps stand every 50 um in each
+direction, and each bump is modelled as source points under its 16 um pad.
+
+The static drop limit is 3% per rail for the block. Because the drop inside a
+lane adds to the drop in the top's grid above it, we split the limit between
+the levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - limit
+     - expected
+   * - ``rrx_lane``
+     - 0.5%
+     - about 0.2%, a block's own drop on this kit in the sign-off tool's
+       notes (closing, ASAP7)
+   * - ``rrx_top``
+     - 2.5%
+     - about 1.3% at 1.6 W/mm2 with bumps under their pads, against 2.7%
+       with one source point a bump (same notes)
+
+These are the locked limits of the two levels. For the estimate we take 4 mW
+per SRAM at full rate on top of the workload's power. A lane's SRAMs give
+16 mW over 0.0222 mm2, and with the logic the plan's density is about
+1.5 W/mm2 over the lanes, or about 33 mW a lane. These figures are estimates
+until the workload run gives the power.
+
+Timing budgets
+--------------
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+Setup uncertainty is 30 ps and hold uncertainty 10 ps, so a ``core_clk`` path
+has 938 - 30 = 908 ps. The SRAM has only a typical view, which is derated by
+10%, so every figure that includes the SRAM is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - path
+     - available
+     - estimate at SS
+   * - ``issue_`` pin to queue entry
+     - 438 ps (908 - 470)
+     - one mux level
+   * - swizzle stage 1, swizzle stage 2
+     - 908 ps each
+     - about 25 gate levels each
+   * - stage 2 register to lane input register, up to 470 um
+     - 908 ps (650 top, 258 lane)
+     - about 450 ps with skew
+   * - lane input register to SRAM address (phase select), in the row strip
+     - about 800 ps (908 - 55 setup - 50 early clock)
+     - about 200 ps (estimate)
+   * - SRAM clock to hold or staging register
+     - 908 ps plus the 50 ps early clock
+     - 240 ps (218 typical plus 10%) plus wire (estimate)
+   * - staging to operand register (field select, 24-way select, modifiers)
+     - 908 ps
+     - about 480 ps
+   * - operand register to top ``opnd_`` pin
+     - 538 ps (908 - 370)
+     - 478 ps in the lane plus 60 ps hop
+   * - top ``rslt_`` pin to result buffer
+     - 488 ps (908 - 420)
+     - 60 ps hop plus 428 ps in the lane
+
+We close every level with about 30 ps of setup slack on paths that are mostly
+M2 to M7 wire, for the kit update.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ports
+     - budget
+     - note
+   * - ``issue_*``
+     - 470 ps in and out
+     - ``issue_ready`` takes the link's input budget too, a decision of this
+       plan since the requirements give only the input delay
+   * - ``rslt_*``
+     - 420 ps in
+     -
+   * - ``opnd_*``
+     - 370 ps out
+     -
+   * - ``ctl_*``
+     - 940 ps in and out
+     - on ``ctrl_clk`` (1,876 ps)
+   * - ``scan_*``
+     - 5 ns in and out
+     - shift mode, 50% of the 10 ns period
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane's port budgets follow from the top's paths and are kept in the lane's
+own sign-off configuration. The external figure is the part of the 908 ps that
+the top uses, and the rest is left inside the lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - port
+     - external
+     - in the lane
+     - derivation
+   * - ``bcast_*`` in
+     - 650 ps
+     - 258 ps
+     - the top's stage 2 register and up to 470 um of repeated M6 wire to the
+       far lane, leaving the lane its port buffer and the wire to the input
+       register in the row strip
+   * - ``rslt_*`` in
+     - 480 ps
+     - 428 ps
+     - the top's 420 ps input budget plus about 60 ps for the hop from the top
+       pin to the lane pin straight below it, ending at the result buffers on
+       the north edge
+   * - ``opnd_*`` out
+     - 430 ps
+     - 478 ps
+     - the top's 370 ps output budget plus the 60 ps hop, starting at the
+       operand registers
+   * - ``stat_error`` out
+     - 600 ps
+     - 308 ps
+     - the top's error stop in the middle of the strip, up to 470 um away
+   * - ``core_rst_n`` in
+     - 300 ps
+     - 608 ps
+     - from the per-lane reset register under the lane, which the lane fans
+       out to every register
+   * - ``scan_*``
+     - 5 ns
+     - 5 ns
+     - shift mode, 50% of the 10 ns period
+
+Scan
+----
+
+The design has full scan with mux-D flip-flops and synchronous resets. A chain
+holds at most about 1,200 flip-flops and one clock domain, and no chain ends
+on a synchronizer's first stage. The reset synchronizer flops are left out of
+the chains. The two clocks are synchronous, so the reset synchronizers are the
+only synchronizers. ICG test enables are driven by ``scan_en``, which the
+flow's constraints leave free and the sign-off modes hold by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - chains
+     - clock
+     - flip-flops a chain
+   * - ``rrx_lane``
+     - 5
+     - ``core_clk``
+     - about 940 (about 4,700 in all)
+   * - ``rrx_top``
+     - 2
+     - ``core_clk``
+     - up to 1,200
+   * - ``rrx_top``
+     - 1
+     - ``ctrl_clk``
+     - control registers
+
+Every chain is brought out to the top's ports, so ``scan_in`` and
+``scan_out`` are ``[3 + 5*NUM_LANES - 1 : 0]``, 43 bits with eight lanes.
+Bits 0 and 1 are the top's core chains, bit 2 its control chain, and bits
+3 + 5n to 7 + 5n those of lane n. Shift runs at 100 MHz on both clocks.
+
+Kit update ECO
+--------------
+
+After freeze the kit update bans two groups of cells and raises wire
+capacitance:
+
+* SLVT cells below x1 drive (xp33, xp5 and xp67).
+* AOI and OAI gates with four or more inputs in every Vt. AOI22 and OAI22
+  count as four-input gates, so of the kit's AOI and OAI gates only AOI21 and
+  OAI21 remain.
+* Wire capacitance per unit length rises 12% on M2 to M7.
+
+A build-time script copies the installed kit's views into the build folder and
+applies the update to that copy, so the installed kit stays as it is. It
+removes the banned cells from the Liberty and scales the M2 to M7 capacitance
+by 1.12 both in the flow's layer RC settings and in the extraction rules.
+
+The ECO is a script on the frozen routed databases of both levels. The frozen
+RTL and scripts stay unchanged so that make still rebuilds them, and any RTL or
+test change goes in as a patch applied to a copy. Lane outlines, macro
+placement and pins stay as frozen. The script replaces each banned instance in
+place with allowed cells of the same function, using the free area that 48%
+utilization leaves, then repairs timing under the new capacitance and reroutes
+the changed nets. The ECO builds have their own sign-off configurations with
+the same locked limits and a ``[frozen]`` table, and no banned instance may
+remain at any level. The margins kept for it are the 55 ps under the insertion
+cap and about 30 ps of setup slack on wire-dominated paths.
