@@ -1,0 +1,39 @@
+{
+  "top": "rrx_top",
+  "files": [
+    "rtl/rrx_pkg.sv",
+    "rtl/rrx_clock_gate.sv",
+    "rtl/rrx_reset_sync.sv",
+    "rtl/rrx_ctrl_regs.sv",
+    "rtl/rrx_issue_queue.sv",
+    "rtl/rrx_swizzle.sv",
+    "rtl/rrx_scheduler.sv",
+    "rtl/rrx_bank_ram.sv",
+    "rtl/rrx_result_buf.sv",
+    "rtl/rrx_xbar.sv",
+    "rtl/rrx_lane.sv",
+    "rtl/rrx_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.938, "target_ns": 0.938},
+    {"port": "ctrl_clk", "period_ns": 1.876, "target_ns": 1.876}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rrx_tb",
+    "files": ["model/rrx_model.sv", "tb/rrx_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rrx_model.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rrx_top/setup.tcl", "sdc": ["constraints/rrx_top.func.sdc"]},
+  "goal": {"figure": "operands_per_lane_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
