@@ -10,9 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.938, "target_ns": 0.938}
+    {
+      "port": "core_clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rrx_tb",
     "files": [
@@ -29,13 +37,39 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=pv_chain",
+      "+test=bursts",
+      "+test=reject",
+      "+test=result_errors",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=soft_reset",
+      "+test=run_stop",
+      "+test=error_parity",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rrx_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rrx_lane/setup.tcl", "sdc": ["constraints/rrx_lane.func.sdc"]},
-  "goal": {"figure": "operands_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rrx_lane/setup.tcl",
+    "sdc": [
+      "constraints/rrx_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "operands_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -16,24 +16,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "ctrl_clk", "period_ns": 1.876, "target_ns": 1.876}
+    {
+      "port": "core_clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 1.876,
+      "target_ns": 1.876
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rrx_tb",
-    "files": ["model/rrx_model.sv", "tb/rrx_tb.sv"],
+    "files": [
+      "model/rrx_model.sv",
+      "tb/rrx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=pv_chain",
+      "+test=bursts",
+      "+test=reject",
+      "+test=result_errors",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=soft_reset",
+      "+test=run_stop",
+      "+test=error_parity",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rrx_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rrx_top/setup.tcl", "sdc": ["constraints/rrx_top.func.sdc"]},
-  "goal": {"figure": "operands_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rrx_top/setup.tcl",
+    "sdc": [
+      "constraints/rrx_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "operands_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,11 +14,13 @@ Parameters
 name             level     value range and meaning
 ================ ========= ===== ======================================
 ``NUM_LANES``    top       8     6 to 8 lanes
-``ALU_LATENCY``  top, lane 6     2 to 7 cycles, operand launch edge to
+``ALU_LATENCY``  package   6     2 to 7 cycles, operand launch edge to
                                  result capture edge
 ================ ========= ===== ======================================
 
-Two derived numbers follow from ``ALU_LATENCY`` (written L below). Both are
+``ALU_LATENCY`` is a constant of the package ``rrx_pkg``, shared by both
+levels, because the hardened lane is instantiated without parameters. Two
+derived numbers follow from ``ALU_LATENCY`` (written L below). Both are
 used in the rules on forwarding and waits.
 
 ============ ======================= ======== ========
@@ -60,7 +62,8 @@ port               dir   width                        meaning
 ``opnd_wi``        out   2*NUM_LANES                  work-item index of the word
 ``opnd_data``      out   384*NUM_LANES                12 operands of 32 bits per lane
 ``rslt_valid``     in    NUM_LANES                    result word valid, per lane
-``rslt_data``      in    128*NUM_LANES                4 slot results of 32 bits per lane
+``rslt_data``      in    128*NUM_LANES                4 slot results of 32 bits per lane,
+                                                      slot s at ``[32*s +: 32]``
 ``ctl_awvalid``    in    1                            AXI4-Lite write address
 ``ctl_awready``    out   1
 ``ctl_awaddr``     in    8
@@ -464,7 +467,8 @@ Operand source select:
 ``sel``       source
 ============= =================================================
 0 to 11       read word of bank ``sel / 3``, read cycle ``sel % 3``,
-              work-item i's 32 bits
+              work-item i's 32 bits; not specified if that word was not
+              read in the window
 12 to 15      literal ``sel - 12``
 16 to 23      result buffer ``(sel - 16) / 4``, slot ``(sel - 16) % 4``,
               work-item i

@@ -7,8 +7,8 @@ model = ["model/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rrx_lane.func.sdc"]
+sdc = ["constraints/rrx_lane/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rrx_lane.shift.sdc"]
+sdc = ["constraints/rrx_lane/shift.sdc"]

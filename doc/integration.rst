@@ -1,0 +1,69 @@
+Guilin-RRX integration notes
+============================
+
+Guilin-RRX is delivered as one hard macro, ``rrx_top``, that contains
+``NUM_LANES`` placed copies of the hardened partition ``rrx_lane``. These notes
+list what the shader core needs to connect it, time it and power it. Port
+behaviour is specified in "Guilin-RRX interface", and sizes and budgets are
+derived in "Guilin-RRX plan".
+
+Connections
+-----------
+
+* ``core_clk`` comes from the shader core's clock spine and enters at the
+  southwest corner. ``ctrl_clk`` is the same source divided by two, with
+  rising edges aligned with ``core_clk``, and enters beside it. The two are
+  synchronous and their crossings inside the block are timed, so the divider
+  must keep that phase.
+* ``core_rst_n`` and ``ctrl_rst_n`` are asynchronous and active low. Each is
+  synchronized inside the block. Either may be asserted alone.
+* ``issue_`` connects to the sequencer. It is a valid/ready link, and
+  ``issue_ready`` comes from a register.
+* ``opnd_`` and ``rslt_`` of lane n connect to the ALU of lane n. Their pins
+  lie on the north edge straight above the lane, slot by slot (X, Y, Z, W).
+  The ALU must return the results of each work-item exactly ``ALU_LATENCY``
+  cycles after their operands were launched; anything else is reported as a
+  result error.
+* ``ctl_`` is an AXI4-Lite slave on ``ctrl_clk``, at the west end, with
+  ``ctl_irq`` as a level interrupt.
+* ``scan_en``, ``scan_in`` and ``scan_out`` carry the scan chains, three of the
+  top and five of each lane.
+
+Timing
+------
+
+The block is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and at
+the fast corner for hold. The budgets that the block assumes of its
+neighbours, counted from the mean clock arrival at the port registers:
+
+============ ========= ========================================
+interface    direction budget outside the block (func)
+============ ========= ========================================
+``issue_``   in, out   470 ps
+``rslt_``    in        420 ps
+``opnd_``    out       370 ps
+``ctl_``     in, out   940 ps
+scan ports   in, out   5 ns of the 10 ns shift period
+============ ========= ========================================
+
+Clock insertion from the pin to the registers is planned at 440 to 540 ps for
+``core_clk`` and in the same window for ``ctrl_clk``. The specification's caps
+are 595 ps and 714 ps, with 100 ps of skew per domain, which the shader core
+balances against the ALUs and the sequencer.
+
+Power
+-----
+
+VDD and VSS are on an M8 and M9 mesh fed from bumps every 50 um. The lanes
+take their supplies on M5 straps through via stacks from the mesh. The static
+drop limit of 3% per rail is shared as 2.5% in the top and 0.5% in the lanes.
+
+Hand-off views
+--------------
+
+The hand-off for the frozen build and for the kit-update ECO build is: GDS,
+the netlists of both levels, the SDC of each mode, the pin order, LEF and
+Liberty abstracts of the top and of the lane, and SPEF. The lane's Liberty is
+written in one session per corner from an SDC without ``set_driving_cell``.
+The make targets that write these views come with the routed databases; until
+then only the placed databases exist.
