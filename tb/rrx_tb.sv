@@ -469,14 +469,6 @@ module rrx_tb;
     return word;
   endfunction
 
-  function automatic void move_result(int lane, longint from_edge, longint to_edge);
-    foreach (alu_queue[lane][k])
-      if (alu_queue[lane][k].due == from_edge) begin
-        alu_queue[lane][k].due = to_edge;
-        return;
-      end
-  endfunction
-
   // Each lane's ALU samples the operands at launch edge + 1 and answers at launch edge + L.
   function automatic void alu_capture();
     pending_result_t entry;
@@ -495,6 +487,13 @@ module rrx_tb;
             hook_fired = 1;
             hook_error_edge = entry.due;
           end
+          // A late work-item 3 is moved when the ALU takes it, since with a short
+          // latency its result is already on rslt_ one cycle later.
+          if (hook_kind == HOOK_LATE && s_opnd_wi[2*l +: 2] == 2'd3) begin
+            hook_fired = 1;
+            hook_error_edge = entry.due;
+            entry.due = entry.due + 1;
+          end
           if (hook_kind == HOOK_EARLY && s_opnd_wi[2*l +: 2] == 2'd0 && !p_opnd_valid[l]) begin
             entry.due = entry.due - 1;
             hook_fired = 1;
@@ -505,11 +504,6 @@ module rrx_tb;
           alu_queue[l].push_back(entry);
       end else if (!hook_fired && l == hook_lane && p_opnd_valid[l] && p_opnd_wi[2*l +: 2] == 2'd3) begin
         // no launch after a work-item 3, so the slot after its result is free
-        if (hook_kind == HOOK_LATE) begin
-          move_result(l, launch - 1 + ALU_LATENCY, launch + ALU_LATENCY);
-          hook_fired = 1;
-          hook_error_edge = launch - 1 + ALU_LATENCY;
-        end
         if (hook_kind == HOOK_EXTRA) begin
           entry.due = launch + ALU_LATENCY;
           entry.data = {junk_word(), junk_word(), junk_word(), junk_word()};
@@ -1107,7 +1101,8 @@ module rrx_tb;
       fail($sformatf("throughput %0.2f operands per cycle, below %0.1f", per_cycle, 11.9 * LANES));
     require("three_reads_in_bank", 300);
     require("forward_distance_2", 50);
-    require("forward_distance_3", 50);
+    if (rrx_pkg::WDELAY >= 3)
+      require("forward_distance_3", 50);
   endtask
 
   // Read after write at every window distance and handshake phase, and the other meetings on one register.
@@ -1187,9 +1182,11 @@ module rrx_tb;
       issue(stim.random_spec(0, 4, 0, 4, 0, 10, 70, k % 5 == 0, null), stim.random_range(0, 3) == 0 ? stim.random_range(1, 3) : 0);
     wait_idle();
     readback(0, 16);
-    require("wait_forward", 20);
+    if (rrx_pkg::NEAR == 2)
+      require("wait_forward", 20);
     require("forward_distance_2", 20);
-    require("forward_distance_3", 20);
+    if (rrx_pkg::WDELAY >= 3)
+      require("forward_distance_3", 20);
     require("bank_read_after_write", 10);
     require("forward_newest_of_several", 5);
     require("shared_read", 20);
@@ -1237,7 +1234,8 @@ module rrx_tb;
     end
     wait_idle();
     readback(0, 16);
-    require("wait_pv", 15);
+    if (rrx_pkg::NEAR == 2)
+      require("wait_pv", 15);
     require("pv_operands", 60);
   endtask
 
@@ -1252,8 +1250,10 @@ module rrx_tb;
     end
     wait_idle();
     readback(0, 32);
-    require("wait_pv", 5);
-    require("wait_forward", 3);
+    if (rrx_pkg::NEAR == 2) begin
+      require("wait_pv", 5);
+      require("wait_forward", 3);
+    end
   endtask
 
   // A rejected bundle in mid-traffic stops everything behind it.
