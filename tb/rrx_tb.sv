@@ -1177,6 +1177,27 @@ module rrx_tb;
     end
     wait_idle();
 
+    // each operand position alone as the only dependent or PV operand, back to back
+    for (int o = 0; o < 12; o++) begin
+      for (int use_pv = 0; use_pv < 2; use_pv++) begin
+        r = stim.random_range(0, 7);
+        c = stim.random_range(0, 3);
+        writer = stim.random_spec(8, 8, 8, 8, 0, 20, 50, 0, null);
+        writer.dest[c] = 8'(r);
+        writer.we[c] = 1;
+        issue(writer);
+        reader = new();
+        for (int s = 0; s < 4; s++)
+          reader.literal[s] = stim.random_word();
+        if (use_pv == 1)
+          reader.set_pv(o, c);
+        else
+          reader.set_gpr(o, r, c);
+        issue(reader);
+      end
+    end
+    wait_idle();
+
     // dense soup over four registers
     for (int k = 0; k < 80; k++)
       issue(stim.random_spec(0, 4, 0, 4, 0, 10, 70, k % 5 == 0, null), stim.random_range(0, 3) == 0 ? stim.random_range(1, 3) : 0);
