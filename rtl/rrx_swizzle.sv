@@ -63,6 +63,7 @@ module rrx_swizzle
   logic [OPERANDS-1:0]          gpr;
   logic [PAIRS-1:0]             same_next;
   logic [OPERANDS-1:0]          first_next;
+  logic [OPERANDS-1:0][1:0]     first_cycle_next;
   logic [BANKS-1:0][2:0]        distinct_next;    // saturates at 4
   logic                         reserved_next;
   logic                         pv_next;
@@ -86,6 +87,26 @@ module rrx_swizzle
           first_next[o] = 1'b0;
         end
       end
+    end
+
+    // A first appearance takes the next read cycle of its bank. Only cycles
+    // 0 to 2 matter, since a third earlier address rejects the bundle, so
+    // the count is two wide OR terms instead of an adder.
+    for (int o = 0; o < OPERANDS; o++) begin
+      logic [OPERANDS-1:0] earlier;
+      logic                one_earlier;
+      logic                two_earlier;
+      for (int p = 0; p < OPERANDS; p++) begin
+        earlier[p] = (p < o) & first_next[p] & (comp[p] == comp[o]);
+      end
+      one_earlier = |earlier;
+      two_earlier = 1'b0;
+      for (int p = 1; p < OPERANDS; p++) begin
+        for (int q = 0; q < p; q++) begin
+          two_earlier = two_earlier | (earlier[p] & earlier[q]);
+        end
+      end
+      first_cycle_next[o] = {two_earlier, one_earlier & ~two_earlier};
     end
 
     for (int c = 0; c < BANKS; c++) begin
@@ -123,6 +144,7 @@ module rrx_swizzle
   logic                            stage1_clk;
   logic [PAIRS-1:0]                same;
   logic [OPERANDS-1:0]             first;
+  logic [OPERANDS-1:0][1:0]        first_cycle;
   logic [BANKS-1:0][2:0]           distinct;
   logic                            reserved;
   logic [OPERANDS-1:0][WDELAY-1:0] hazard_match;
@@ -137,6 +159,7 @@ module rrx_swizzle
   always_ff @(posedge stage1_clk) begin
     same <= same_next;
     first <= first_next;
+    first_cycle <= first_cycle_next;
     distinct <= distinct_next;
     reserved <= reserved_next;
     uses_pv <= pv_next;
@@ -159,20 +182,11 @@ module rrx_swizzle
   end
 
   // STAGE 2: READ CYCLES
-  // A first appearance takes the next cycle of its bank, and every later
-  // operand on the same address takes the cycle of that first appearance.
-  logic [OPERANDS-1:0][1:0] first_cycle;
+  // Every later operand on the same address takes the cycle of its first
+  // appearance, which stage 1 has counted.
   logic [OPERANDS-1:0][1:0] cycle;
 
   always_comb begin
-    for (int o = 0; o < OPERANDS; o++) begin
-      logic [OPERANDS-1:0] earlier;
-      for (int p = 0; p < OPERANDS; p++) begin
-        earlier[p] = (p < o) & first[p] & (comp[p] == comp[o]);
-      end
-      first_cycle[o] = 2'(count_ones(earlier));
-    end
-
     for (int o = 0; o < OPERANDS; o++) begin
       cycle[o] = first[o] ? first_cycle[o] : 2'd0;
       for (int p = 0; p < o; p++) begin
