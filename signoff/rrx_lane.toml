@@ -12,3 +12,48 @@ sdc = ["constraints/rrx_lane/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rrx_lane/shift.sdc"]
+
+# LANE PORT BUDGETS
+# Derived from the top's paths in the plan: the top's own budget plus the hop
+# between a top pin and the lane pin below it, or the broadcast wire.
+[[timing.port]]
+name = ["bcast_*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["rslt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["opnd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["stat_error"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,24 @@
+# FUNCTION CHECKS
+# The test command: sign-off's function groups at both levels, then the ALU
+# latency sweep. A failing group stops make.
+.PHONY: test test-lane test-top early-lane early-top ci
+
+test: test-lane test-top test-latency
+
+test-lane:
+	signoff run signoff/rrx_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_lane
+
+test-top:
+	signoff run signoff/rrx_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
+
+# EARLY SIGN-OFF
+# The lane is judged on the database that CI placed, the top on its
+# synthesized netlist, since CI does not place the top.
+early-lane: build/rrx_lane/5_place.odb
+	signoff run signoff/rrx_lane.toml --early $< --out build/signoff/early_lane
+
+early-top: build/rrx_top/1_synth.v
+	signoff run signoff/rrx_top.toml --early $< --out build/signoff/early_top
+
+# CONTINUOUS INTEGRATION
+ci: test ci-lane-place test-floorplan-check test-flow-checks early-lane early-top
