@@ -12,3 +12,6 @@ sdc = ["constraints/rrx_top/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rrx_top/shift.sdc"]
+
+[[macro]]
+name = "rrx_lane"
