@@ -197,8 +197,9 @@ window later when the wait rule below applies. Latency, from h to T, is 8 to
 Admission rule and ``issue_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``issue_ready`` is a register ANDed with the core reset synchronizer's
-first stage, so that it falls at once with ``core_rst_n`` (see Resets). It is 1 during the cycle that ends at edge e + 1 exactly when, after
+``issue_ready`` comes straight from a register, which the core reset
+synchronizer's asynchronous stage clears at once when ``core_rst_n`` falls
+(see Resets). It is 1 during the cycle that ends at edge e + 1 exactly when, after
 edge e:
 
 * the block is running: RS was 1 at e, there is no error stop and no soft

@@ -39,17 +39,22 @@ module rrx_issue_queue
   logic [BUNDLE_BITS-1:0] entry;
 
   // READY
-  // The register is gated by the synchronizer's asynchronous output, so that
-  // issue_ready falls with core_rst_n and no bundle is taken during reset.
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+  // The ready register is cleared at once by the synchronizer's asynchronous
+  // output, so that issue_ready falls with core_rst_n and no bundle is taken
+  // during reset. Clearing the register itself, rather than gating its
+  // output, keeps the synchronizer's long wire off the 438 ps output path.
+  // Like the synchronizer flops, it stays out of the scan chains.
+  always_ff @(posedge core_clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      ready <= 1'b0;
+    end else if (!rst_n) begin
       ready <= 1'b0;
     end else begin
       ready <= ready_next;
     end
   end
 
-  assign issue_ready = ready & rst_async_n;
+  assign issue_ready = ready;
   assign accept = issue_valid & issue_ready;
 
   // ENTRY
