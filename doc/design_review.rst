@@ -27,7 +27,7 @@ Findings of the review
        issue order. A read of a register that a bundle in windows w - 1 to
        w - WDELAY writes is forwarded from that bundle's result buffer.
      - bench run ``hazards``, dependent pairs at distances 1 to 4, back to
-       back and with gaps of 1 to 3 cycles (planned)
+       back and with gaps of 1 to 3 cycles
    * - 2
      - Bundles accepted at edges 0 and 4 with A = 2. B1 reloaded swizzle
        stage 2 at edge 6, and the banks read B1's cycle-2 addresses for B0.
@@ -36,7 +36,7 @@ Findings of the review
        bank, and the lane sequences the reads by phase from its input
        register.
      - bench run ``bursts``, back-to-back bundles with distinct addresses in
-       all three read cycles of every bank (planned)
+       all three read cycles of every bank
    * - 3
      - With ``issue_valid`` held at 1, the queue and both swizzle stages
        filled. A bundle accepted at edge 8 launched at edge 28 (20 cycles),
@@ -46,7 +46,7 @@ Findings of the review
        accepted bundle is left in the top, so no earlier than the first read
        edge of the bundle ahead. The queue has one entry.
      - latency of at most 12 asserted on every bundle of every bench run,
-       ``workload`` and ``bursts`` included (planned)
+       ``workload`` and ``bursts`` included
    * - 4
      - A PV user issued 4 edges after its producer took 13 to 15 cycles. A
        read after write that waited for the bank write took 20 to 23.
@@ -54,7 +54,7 @@ Findings of the review
      - Forwarding from the result buffers, a wait of one window only for PV
        and distance-1 forwarding when NEAR is 2, and the admission rule.
      - bench runs ``pv_chain`` and ``hazards`` with the latency assertion
-       (planned)
+      
    * - 5
      - A reject registered at core edge 6 was high only until edge 7. The
        control domain samples at core edges 6 and 8, so the error bit, the
@@ -64,7 +64,7 @@ Findings of the review
        levels held for a whole control cycle. The cause bits live in the core
        domain.
      - bench run ``error_parity``, errors on both core-edge parities with the
-       cause bits, counters and ``ctl_irq`` checked after each (planned)
+       cause bits, counters and ``ctl_irq`` checked after each
    * - 6
      - Work-item 3 of bundle N left at cycle t and a two-cycle core reset hit
        the lanes at t + 3 and t + 4. The ALU's results came at t + 5 and
@@ -75,7 +75,7 @@ Findings of the review
        ALU_LATENCY + 4 edges after it, and neither check nor capture it then.
      - bench run ``core_reset``, a core reset alone in mid-traffic with the
        ALU still returning results, no error after it and a bundle accepted
-       at R + 2 (planned)
+       at R + 2
    * - 7
      - Bundle N was rejected at edge 2. The stop went through the control
        domain and ``issue_ready`` fell near edge 5, so up to four later
@@ -85,7 +85,7 @@ Findings of the review
        admission rule no bundle is ever accepted behind one still in the
        swizzle stages.
      - bench run ``reject``, a rejected bundle in mid-traffic with nothing
-       after it executed and the counters and status checked (planned)
+       after it executed and the counters and status checked
    * - 8
      - A 15 um SRAM channel mouth gives about 547 usable M3 and M5 tracks for
        512 data nets (94%), and 1,024 nets (187%) with the hold registers in
@@ -93,16 +93,17 @@ Findings of the review
      - serious
      - 22 um channels with about 800 usable tracks (64%), and the hold
        registers north of the mouths.
-     - lane global route with no overflow, with its congestion map of the
-       SRAM channels committed (planned)
+     - a trial global route of the placed lane: no overflow, M3 at 53% in the
+       channels (runs lane-5 and lane-6); the flow's own global route and
+       its congestion map are planned
    * - 9
      - In a 97 x 190 um lane the SRAMs take 30.5%, which leaves 3,228 um2 at
        48% for about 25,000 cells. That gave 53 to 58% after the clock tree.
      - serious
      - A lane of 110.88 x 200 um, with the final outline set by trial
        placement and recorded in the runs.
-     - the project's utilization check (``scripts/check_floorplan``) on the
-       placed and the final lane (planned)
+     - the project's utilization check (``scripts/check_floorplan``): 43.78%
+       on the placed lane (run lane-5); the final lane is planned
    * - 10
      - The clock trunk and the broadcast ran east-west on M7, which is
        vertical in the kit.
@@ -130,14 +131,14 @@ Findings of the review
        which cost two or three windows.
      - minor
      - The wait is exactly one window, and only when NEAR is 2.
-     - bench run ``pv_chain`` with the latency assertion (planned)
+     - bench run ``pv_chain`` with the latency assertion
    * - 14
      - The next command reloads the lane input register at C(w) + 4, while
        work-items 1 to 3 still need the selects and literals up to C(w) + 8.
      - minor
      - Staging also copies the selects, modifiers and literals (212 bits),
        and the lane's flip-flop estimate includes them.
-     - bench runs ``workload`` and ``bursts`` (planned)
+     - bench runs ``workload`` and ``bursts``
    * - 15
      - Checked against the DMACR and DMASR tables of the AXI DMA IP usage
        notes, section 1, the plan's bits differed in the polarity of Halted,
@@ -146,7 +147,7 @@ Findings of the review
      - minor
      - Halted has the table's polarity, the cause bits are read-only, only
        Err_Irq is write-one-to-clear, and an error leaves RS alone.
-     - bench runs ``run_stop``, ``reject`` and ``result_errors`` (planned)
+     - bench runs ``run_stop``, ``reject`` and ``result_errors``
    * - 16
      - The requirements give ``issue_`` only an input delay, so the 470 ps
        output budget on ``issue_ready`` has no source.
@@ -160,7 +161,7 @@ Findings of the review
      - minor
      - Latency is counted from the issue handshake edge h to the launch edge
        T of work-item 0.
-     - the latency assertion of the bench (planned)
+     - the latency assertion of the bench
    * - 18
      - Mirrored macros placed flush with the lane edge put their M4 pins half
        a track off the grid.
@@ -182,7 +183,7 @@ Findings of the review
      - minor
      - Lanes write only on the top's write command, at the same edge in all
        lanes. An unexpected result is a result error and is not captured.
-     - bench run ``result_errors`` (planned)
+     - bench run ``result_errors``
    * - 21
      - The core reset ran about 1 mm from the west end to lane 7.
      - minor
@@ -194,16 +195,17 @@ Findings of the review
      - Synchronizers that asserted on the clock left the ready outputs high
        for two cycles after the reset pin fell.
      - minor
-     - The ready outputs are gated by the asynchronous stage and fall with
+     - ``issue_ready``'s register is cleared by the asynchronous stage, and
+       the AXI readies are gated by the control domain's, so all fall with
        the pin. The logic takes reset at a clock edge (case a below).
-     - bench runs ``core_reset`` and ``ctrl_reset`` (planned)
+     - bench runs ``core_reset`` and ``ctrl_reset``
    * - 23
      - With 6 lanes the top is about 3:1 instead of 4:1.
      - minor
      - None needed. The outline follows the lane count, which the
        requirements allow from 6 to 8.
-     - the top floorplan once the first synthesis has set ``NUM_LANES``
-       (planned)
+     - the first synthesis set ``NUM_LANES`` to 8 (220,039 cells); the top
+       is placed at about 4:1
    * - 24
      - An insertion of 550 ps left 45 ps under the 595 ps cap for the kit
        update's wire capacitance.
@@ -245,7 +247,7 @@ These cases were found by reading the plan after the review.
        identical one for the top's logic make every part take reset at the
        same edge. The ready outputs are gated by the asynchronous stage and
        fall at once.
-     - bench run ``core_reset`` (planned)
+     - bench run ``core_reset``
    * - b
      - The soft reset did not reach the lanes, so a lane's result error could
        not be cleared, and a soft reset in mid-traffic was undefined.
@@ -253,15 +255,15 @@ These cases were found by reading the plan after the review.
      - The soft reset stops issue and lets the bundles in flight finish. It
        then resets the top's core logic and every lane at one edge through
        the per-lane reset registers. CTRL.Reset reads 1 until it is done.
-     - bench runs ``soft_reset`` and ``result_errors`` (planned)
+     - bench runs ``soft_reset`` and ``result_errors``
    * - c
      - With a separate result capture stage, ALU_LATENCY 7 gave stale PV,
        forwarded and written data.
      - serious
      - Results are captured straight into the result buffers, and WDELAY and
        NEAR follow from ALU_LATENCY for 2 to 7.
-     - the latency sweep, the bench rebuilt at ALU_LATENCY 2 to 7
-       (``make test-latency``, planned)
+     - the latency sweep, all twelve bench runs rebuilt at ALU_LATENCY 2 to
+       7 (``make test-latency``, 72 runs pass)
    * - d
      - The error state after a reset of one domain alone had conflicting
        definitions.
@@ -270,4 +272,4 @@ These cases were found by reading the plan after the review.
        survive a control reset, and are cleared together by a core or soft
        reset. Err_Irq is 0 after a control reset and is not raised again by
        causes already set. A core reset keeps Err_Irq.
-     - bench runs ``ctrl_reset`` and ``core_reset`` (planned)
+     - bench runs ``ctrl_reset`` and ``core_reset``
