@@ -206,8 +206,8 @@ them with two plain flops, so the domain's logic takes reset and leaves it at a
 clock edge. The core synchronizer sits in the middle of the strip. One register
 stage under each lane drives that lane's ``core_rst_n``, and an identical stage
 drives the top's core logic, so the top and every lane take reset at the same
-edge. The ready outputs are gated by the asynchronous stage and fall with the
-reset pin. The soft reset uses the same per-lane stages once the bundles in
+edge. The asynchronous stage clears the ``issue_ready`` register and gates the
+AXI readies, so every ready output falls with its reset pin. The soft reset uses the same per-lane stages once the bundles in
 flight have finished. The control synchronizer sits at the west end. The edge
 counts are given in "Guilin-RRX interface", section Resets.
 
