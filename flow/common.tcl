@@ -1,0 +1,179 @@
+source flow/platform.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set build build/$design
+set_thread_count 4
+
+# The kit's fast RVT view lacks a few arcs of the slow one, and the SRAM's
+# single view is read once per corner; both are reported line by line.
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+
+# Placement is timed at the slow corner alone; hold work after the clock
+# tree brings in the fast one.
+proc read_libraries {{names slow}} {
+  global corners sram_lib block_libs
+  define_corners {*}$names
+  foreach corner $names {
+    set tag [dict get $corners $corner]
+    foreach lib [concat [corner_libs $tag] $sram_lib] {
+      read_liberty -corner $corner $lib
+    }
+    if {[dict exists $block_libs $corner]} {
+      read_liberty -corner $corner [dict get $block_libs $corner]
+    }
+  }
+}
+
+proc read_stage {name {corners slow}} {
+  global build platform_dir dont_use_cells
+  read_libraries $corners
+  read_db $build/$name.odb
+  read_constraints
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc write_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# FLOW CHECKS
+# Each stops the run: a constraint that matches nothing, an endpoint
+# without a constraint, a macro off the grid or overlapping, a supply pin
+# left open.
+proc read_constraints {} {
+  global flow_sdc
+  utl::teeStringBegin
+  read_sdc $flow_sdc
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-\d+\].*(not found|matches nothing|no objects)} $log line]} {
+    utl::error FLW 20 "constraint matches nothing: $line"
+  }
+}
+
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  if {[string trim $log] ne ""} {
+    utl::error FLW 21 "check_setup is not clean"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      utl::error FLW 22 "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      utl::error FLW 23 "macro $name lies outside the die"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      utl::error FLW 24 "macro $name is off the manufacturing grid"
+    }
+    foreach {other x0 y0 x1 y1} $boxes {
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        utl::error FLW 25 "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$term getNet] eq "NULL"} {
+        utl::error FLW 26 "supply pin [$inst getName]/[[$term getMTerm] getName] is not connected"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# REPORTS
+proc report_stage {name} {
+  global build
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu2 [expr {pow([$block getDbUnitsPerMicron], 2)}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set counts {L 0 R 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu2}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set cells [tcl::mathop::+ {*}[dict values $counts]]
+  set core_area [expr {[$core dx] * [$core dy] / $dbu2}]
+  set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+
+  file mkdir $build/reports
+  set file [open $build/reports/$name.txt w]
+  puts $file "stage $name"
+  puts $file [format "cells %d" $cells]
+  dict for {vt count} $counts {
+    puts $file [format "cells_%s %d %.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+  }
+  puts $file [format "cell_area_um2 %.1f" $cell_area]
+  puts $file [format "macro_area_um2 %.1f" $macro_area]
+  puts $file [format "core_area_um2 %.1f" $core_area]
+  puts $file [format "utilization_pct %.2f" $utilization]
+  puts $file [format "setup_wns_ps %.1f" [sta::worst_slack -corner slow -max]]
+  puts $file [format "setup_tns_ps %.1f" [sta::total_negative_slack -corner slow -max]]
+  close $file
+  puts [exec cat $build/reports/$name.txt]
+
+  report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $build/reports/$name.paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$name.electrical.txt
+}
+
+# FENCES
+# The detailed placer keeps every cell outside a region out of it. Cells
+# that placement or repair put inside a fence therefore join its group. A
+# fence that reaches the core's edge also takes the port buffers between
+# that edge and the die's.
+proc adopt_fence_cells {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    set x0 [expr {[$box xMin] <= [$core xMin] ? [$die xMin] : [$box xMin]}]
+    set y0 [expr {[$box yMin] <= [$core yMin] ? [$die yMin] : [$box yMin]}]
+    set x1 [expr {[$box xMax] >= [$core xMax] ? [$die xMax] : [$box xMax]}]
+    set y1 [expr {[$box yMax] >= [$core yMax] ? [$die yMax] : [$box yMax]}]
+    set adopted 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+      lassign [$inst getLocation] x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+      }
+    }
+    utl::info FLW 32 "$adopted cells placed inside fence [$region getName] join it"
+  }
+}

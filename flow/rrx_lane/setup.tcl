@@ -1,0 +1,45 @@
+set design rrx_lane
+
+# SYNTHESIS
+set rtl_files {
+  rtl/rrx_pkg.sv
+  rtl/rrx_clock_gate.sv
+  rtl/rrx_bank_ram.sv
+  rtl/rrx_result_buf.sv
+  rtl/rrx_xbar.sv
+  rtl/rrx_lane.sv
+}
+set black_boxes {}
+set block_lefs {}
+set block_libs {}
+set clock_period 938
+
+# CONSTRAINTS
+set flow_sdc constraints/rrx_lane/flow.sdc
+
+# SCAN
+set scan_domains {core_clk {0 1 2 3 4}}
+set scan_exclude {}
+set scan_band 10.0
+set scan_chain_limit 1200
+
+# FLOORPLAN
+set core_height 191.70        ;# 710 rows
+set core_margin 0.54
+set strip_height 9.99         ;# 37 rows
+set channel_width 22.0
+set macro_halo 1.0
+set mouth_depth 4.0
+set max_route_layer M5
+set max_supply_layer M5
+set pin_edges {
+  south {bcast_* stat_error scan_* core_rst_n core_clk}
+  north {opnd_* rslt_*}
+}
+set utilization_limit 48.0
+set strap_pitch 5.4
+set strip_registers {command_* phase*}
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 0

@@ -1,0 +1,166 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_master [[ord::get_db] findMaster rrx_lane]
+set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+
+proc snap {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+
+# LANES
+# Lanes 0 to 7 stand west to east along the north edge, unflipped so that
+# every copy sits on the same tracks. Origins are on the M5 pitch, which is
+# also the M4 pitch, so the lane pins meet the top's tracks.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $lane_master} { lappend lanes [list [$inst getName] $inst] }
+}
+set lanes [lmap entry [lsort -dictionary -index 0 $lanes] {lindex $entry 1}]
+set lane_count [llength $lanes]
+
+set core_width [snap [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel}] $site_width]
+set core_height [snap [expr {$strip_height + $lane_height + $north_gap}] $row_height]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set lane_y [expr {floor(($core_margin + $core_height - $north_gap - $lane_height) / 0.048) * 0.048}]
+set lane_x $core_margin
+foreach inst $lanes {
+  $inst setOrient R0
+  $inst setLocation [expr {round([snap $lane_x 0.048] * $dbu)}] [expr {round($lane_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set lane_x [expr {[snap $lane_x 0.048] + $lane_width + $lane_channel}]
+}
+utl::info FLW 40 "$lane_count lanes placed, core [format %.3f $core_width] x [format %.3f $core_height] um"
+
+# CHANNELS
+# The channels between lanes carry wiring only: blockages keep global
+# placement out of them, and the rows there are cut with the taps.
+set lane_boxes [lmap inst $lanes {$inst getBBox}]
+foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
+  odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$east yMax]
+}
+
+# SOUTH STRIP FENCES
+# The control registers and their reset synchronizer sit at the west end,
+# next to the clock pins; queue and swizzle in the middle, under the issue
+# pins. The core reset synchronizer sits at the west end of the issue
+# block, beside issue_ready, which its output gates at once on a reset and
+# which has 438 ps from the clock. The scheduler is left free: its counters
+# are read from the west end and follow their readers. Each fence spans the
+# core's height, whose only rows there are the strip's, so that cells
+# placed over a lane join it on their way down.
+set core_top [expr {round(($core_margin + $core_height) * $dbu)}]
+set issue_west [expr {$die_width / 2 - $issue_width / 2}]
+set reset_west [expr {$issue_west - $reset_width}]
+foreach {name x0 x1 patterns} [list \
+  control $core_margin [expr {$core_margin + $control_width}] $control_cells \
+  reset $reset_west $issue_west $reset_cells \
+  issue $issue_west [expr {$die_width / 2 + $issue_width / 2}] $issue_cells] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_margin * $dbu)}] [expr {round($x1 * $dbu)}] $core_top
+  set group [odb::dbGroup_create $region $name]
+  set cells [get_cells $patterns]
+  foreach cell $cells {
+    $group addInst [sta::sta_to_db_inst $cell]
+  }
+  utl::info FLW 41 "[llength $cells] cells fenced into $name"
+}
+
+# TAPS
+# The row cut around each lane is as wide as a channel, so no row is left
+# in the channels.
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $lane_channel -halo_width_y $macro_halo
+
+# POWER GRID
+# Strip rails on M1 and M2 with M5 straps, an M8 and M9 mesh over the whole
+# block, and via stacks from the mesh down to the lanes' M5 straps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rrx_lane \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid lanes -layers {M5 M8}
+pdngen
+
+# PINS
+# Clocks at the southwest corner, control port, resets and the control
+# domain's chain at the west end of the south edge, issue and the core
+# chains in the middle, and each lane's scan chains under that lane, at its
+# end away from the issue pins.
+proc bits {name first count} {
+  set names {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+set_io_pin_constraint -pin_names {core_clk ctrl_clk} -region [format "bottom:%.3f-%.3f" 1.0 4.0]
+set control_pins [concat core_rst_n ctrl_rst_n [lmap port [get_ports ctl_*] {get_full_name $port}] {scan_in[2]} {scan_out[2]}]
+set_io_pin_constraint -pin_names $control_pins \
+  -region [format "bottom:%.3f-%.3f" 4.0 [expr {$control_width - 4.0}]]
+set middle [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names {issue_ready issue_valid} -region [format "bottom:%.3f-%.3f" $reset_west $issue_west]
+set issue_pins [concat [bits issue_bundle 0 332] scan_en [bits scan_in 0 2] [bits scan_out 0 2]]
+set_io_pin_constraint -pin_names $issue_pins \
+  -region [format "bottom:%.3f-%.3f" [expr {$middle - $issue_width / 2}] [expr {$middle + $issue_width / 2}]]
+foreach inst $lanes lane [lsearch -all $lanes *] {
+  set box [$inst getBBox]
+  set first [expr {3 + 5 * $lane}]
+  if {2 * $lane < $lane_count} {
+    set low [expr {[$box xMin] / double($dbu) + 2}]
+  } else {
+    set low [expr {[$box xMax] / double($dbu) - 10}]
+  }
+  set_io_pin_constraint -pin_names [concat [bits scan_in $first 5] [bits scan_out $first 5]] \
+    -region [format "bottom:%.3f-%.3f" $low [expr {$low + 8}]]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Each operand and result pin stands straight above the lane pin that it
+# connects to, found through the net, on the nearest M7 track: M5 carries
+# the strip's supply straps, and M7 is free above the lanes.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set m7_pitch [$m7 getPitch]
+set m7_offset [lindex $m7_tracks 0]
+set pin_depth 0.2
+set north 0
+foreach term [$block getBTerms] {
+  if {![string match {opnd_*} [$term getName]] && ![string match {rslt_*} [$term getName]]} continue
+  set x ""
+  foreach lane_term [[$term getNet] getITerms] {
+    if {[[$lane_term getInst] getMaster] eq $lane_master} {
+      set pin [$lane_term getBBox]
+      set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set x [expr {($m7_offset + round(($centre - $m7_offset) / double($m7_pitch)) * $m7_pitch) / double($dbu)}]
+    }
+  }
+  if {$x eq ""} {
+    utl::error FLW 42 "[$term getName] reaches no lane"
+  }
+  place_pin -pin_name [$term getName] -layer M7 -pin_size [list 0.032 $pin_depth] \
+    -location [list $x [expr {$die_height - $pin_depth / 2}]]
+  incr north
+}
+utl::info FLW 43 "$north operand and result pins above their lanes"

@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one run of the flow as it stood at the time, timed at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, on
+estimated placement parasitics. Hold is not judged before the clock tree
+(ideal clocks), and no run has been routed, so the DRC column is empty.
+Overflow comes from a trial global route where one was made. Area is the
+standard cell area with taps. The record in the last column gives the
+tool's lines, the diagnosis and the fix.
+
+======= =============== ======== ======== ==== ======== === ========== =======================
+run     stage reached   WNS (ps) TNS (ps) hold overflow DRC area (um2) record
+======= =============== ======== ======== ==== ======== === ========== =======================
+lane-s1 global place    diverged n/a      n/a  n/a      n/a n/a        lane-gpl-region.rst
+lane-1  repair          -485.2   -379,437 n/a  n/a      n/a n/a        lane-scan-enable.rst
+lane-2  placed          -151.9   -6,680   n/a  n/a      n/a 3,697.5    lane-fence-eviction.rst
+lane-3  placed          -151.9   -6,680   n/a  n/a      n/a 3,697.5    lane-fence-eviction.rst
+lane-4  placed          -8.0     -22.5    n/a  n/a      n/a 3,697.5    lane-fence-eviction.rst
+lane-5  placed          -0.1     -0.1     n/a  0        n/a 3,690.3    lane-outline.rst
+lane-6  placed          +26.6    0.0      n/a  0        n/a 3,688.4    carry-map.rst
+top-1   repair          -847.9   -98,174  n/a  n/a      n/a n/a        carry-map.rst
+top-2   legalisation    -178.4   -37,532  n/a  n/a      n/a n/a        top-port-buffers.rst
+top-3   legalisation    -178.4   n/a      n/a  n/a      n/a n/a        top-port-buffers.rst
+top-4   placement check -211.4   -29,475  n/a  n/a      n/a n/a        top-port-buffers.rst
+top-5   legalisation    n/a      n/a      n/a  n/a      n/a n/a        top-port-buffers.rst
+top-6   placed          -83.2    -105.9   n/a  n/a      n/a 1,399.4    top-placement.rst
+top-7   placed          -160.3   -183.7   n/a  n/a      n/a 1,411.7    top-placement.rst
+======= =============== ======== ======== ==== ======== === ========== =======================
+
+WNS and TNS of runs that stopped before placement finished are the figures
+at the end of timing repair, except top-1, which was stopped after nine
+minutes in repair and shows the figures at its start. Lane-s1 ran on a floorplan stub netlist with
+the lane's ports, banks and register counts, before the RTL was written.
+Lane-6 was rebuilt from a clean build folder with ``make ci-lane-place`` in
+6 min 44 s and gave the same figures. Synthesis cell counts per level are in
+``synthesis.rst``.
