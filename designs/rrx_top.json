@@ -66,7 +66,8 @@
   "spec": "doc/interface.rst",
   "model": "model/rrx_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rrx_lane"
   ],
   "platform": "asap7",
   "flow": {
