@@ -35,3 +35,21 @@ tool did not prove them equal within its time limit on this design.
 
 The mutant run was not repeated after the new test; CI runs it on every
 landing.
+
+The lane's own mutant run (``signoff run signoff/rrx_lane.toml --only
+mutants``, 101 s) passed its bars with four survivors::
+
+    note: survivor 8 (all): rtl/rrx_result_buf.sv:79: u_result_buf.due stuck at 1 in 'due && (due_buffer[ALU_LATENCY-1] == 1'(b))', in the logic of u_result_buf.g_buffer[1].g_item[3].capture
+    note: survivor 17 (all): rtl/rrx_lane.sv:93: g_bank[0].read stuck at 1
+    note: survivor 97 (control): rtl/rrx_lane.sv:93: g_bank[1].read stuck at 1
+    note: survivor 108 (control): rtl/rrx_lane.sv:93: g_bank[3].read stuck at 1
+
+Survivors 17, 97 and 108 enable a bank in every cycle. The address mux then
+reads address 0 outside the read phases and the write address in the write
+phase, with the write enable unchanged, and no select ever takes a word that
+the window did not read. Survivor 8 opens the capture gate of buffer 1,
+work-item 3, whenever the due line's buffer and item fields say so without a
+due result. Those fields shift a launch's buffer and item, and between
+bundles the item counter rests at 0, so the fields only read buffer 1 and
+item 3 while that work-item's result is due. None of the four can change a
+port, so they stay listed as mutants that a test cannot reach.

@@ -10,7 +10,9 @@ absolute value, and sends one work-item per cycle to its ALU. The top level,
 with its hazard table and forwarding, and an AXI4-Lite control port; the
 eight lanes are copies of one hardened partition, `rrx_lane`.
 
-![Placed lane, run lane-6: SRAMs grey, flip-flops blue, logic green, buffers yellow, clock gates red](doc/lane_placed.png)
+![Placed top, run top-8: the eight lanes (grey) along the north edge, the shared logic in the south strip; flip-flops blue, logic green, buffers yellow](doc/top_placed.png)
+
+The placed lane (run lane-6) is drawn in `doc/lane_placed.png`.
 
 ## Status
 
@@ -22,14 +24,14 @@ records.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane placed WNS +26.6 ps; top placed WNS TOP_WNS | lane-6, TOP_RUN |
-| control clock 533 MHz | met at placement (303 ps worst slack) | TOP_RUN |
+| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane placed WNS +26.6 ps; top placed WNS -1.6 ps | lane-6, top-8 |
+| control clock 533 MHz | worst slack +209.8 ps at placement | top-8 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
 | about 215,000 cells, 32 SRAMs | 220,039 cells after synthesis (8 x 26,355 + 9,199), 32 SRAMs | synthesis |
 | lane utilization 48% | 43.77% placed | lane-6 |
-| top channels 12 um at most | 5 um | TOP_RUN |
-| SLVT at most 35% of cells per level | lane 0.0%, top TOP_SLVT placed | lane-6, TOP_RUN |
+| top channels 12 um at most | 5 um | top-8 |
+| SLVT at most 35% of cells per level | lane 0.0%, top 1.2% placed | lane-6, top-8 |
 | insertion delay 595 ps (core), 714 ps (control), skew 100 ps | not measured: no clock tree yet | |
 | static IR drop 3% per rail (0.5% lane, 2.5% top) | not measured: no routed grid yet | |
 | hold at SS and FF | not measured: no clock tree yet | |
