@@ -14,7 +14,7 @@ run = start=$$(date +%s); BLOCK=$* $(1) > build/$*/$(2).log 2>&1 || { tail -40 b
 	echo "$* $(2): $$(( $$(date +%s) - start )) s"
 
 .PHONY: synth-lane place-lane synth-top place-top ci-lane-place check-lane-floorplan \
-	test-floorplan-check test-flow-checks abstract-lane clean-lane clean-top FORCE
+	check-top-floorplan test-floorplan-check test-flow-checks abstract-lane clean-lane clean-top FORCE
 .SECONDARY:
 
 # LANE
@@ -45,7 +45,13 @@ test-flow-checks: build/rrx_lane/5_place.odb
 synth-top: build/rrx_top/1_synth.v
 place-top: build/rrx_top/5_place.odb
 
+# The top reads the lane's abstract, so a new abstract reruns the top.
 build/rrx_top/2_scan.stamp: build/rrx_lane/abstract.lef
+build/rrx_top/2_scan.stamp: private BLOCK_VIEWS = build/rrx_lane/abstract.lef \
+	build/rrx_lane/abstract_slow.lib build/rrx_lane/abstract_fast.lib build/rrx_lane/abstract_typical.lib
+
+check-top-floorplan: build/rrx_top/5_place.odb
+	BLOCK=rrx_top ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # STAGES
 build/%/1_synth.stamp: FORCE
@@ -55,7 +61,7 @@ build/%/1_synth.v: build/%/1_synth.stamp
 	$(call run,$(YOSYS) -c flow/synth.tcl,1_synth)
 
 build/%/2_scan.stamp: build/%/1_synth.v FORCE
-	@flow/stamp.sh $@ $< flow/scan.tcl $(call stage_inputs,$*)
+	@flow/stamp.sh $@ $< flow/scan.tcl $(call stage_inputs,$*) $(BLOCK_VIEWS)
 
 build/%/2_scan.odb: build/%/2_scan.stamp
 	$(call run,$(OPENROAD) flow/scan.tcl,2_scan)

@@ -1,6 +1,5 @@
 source flow/common.tcl
 
-source $platform_dir/liberty_suppressions.tcl
 read_libraries
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lef $block_lefs] {

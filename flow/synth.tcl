@@ -23,7 +23,7 @@ foreach lib [concat $map_libs $sram_lib] {
 }
 
 # READ RTL
-set slang_args [list --top $design --keep-hierarchy -D SYNTHESIS]
+set slang_args [list --top $design --keep-hierarchy]
 foreach module $black_boxes { lappend slang_args --blackboxed-module $module }
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init

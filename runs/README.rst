@@ -26,12 +26,15 @@ top-4   placement check -211.4   -29,475  n/a  n/a      n/a n/a        top-port-
 top-5   legalisation    n/a      n/a      n/a  n/a      n/a n/a        top-port-buffers.rst
 top-6   placed          -83.2    -105.9   n/a  n/a      n/a 1,399.4    top-placement.rst
 top-7   placed          -160.3   -183.7   n/a  n/a      n/a 1,411.7    top-placement.rst
+top-8   placed          -1.6     -2.9     n/a  n/a      n/a 1,354.0    top-placement.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 WNS and TNS of runs that stopped before placement finished are the figures
 at the end of timing repair, except top-1, which was stopped after nine
-minutes in repair and shows the figures at its start. Lane-s1 ran on a floorplan stub netlist with
-the lane's ports, banks and register counts, before the RTL was written.
-Lane-6 was rebuilt from a clean build folder with ``make ci-lane-place`` in
-6 min 44 s and gave the same figures. Synthesis cell counts per level are in
-``synthesis.rst``.
+minutes in repair and shows the figures at its start. Lane-s1 ran on a
+floorplan stub netlist with the lane's ports, banks and register counts,
+before the RTL was written. Lane-6 was rebuilt twice from a clean build
+folder with ``make ci-lane-place``, in 6 min 44 s and 8 min 0 s on the
+shared machine, and top-8 once with ``make place-top`` (7 min 12 s with the
+lane's abstract and the tests); both gave the same figures each time.
+Synthesis cell counts per level are in ``synthesis.rst``.

@@ -11,7 +11,7 @@ mapping, without taps, port buffers or repair.
 level      cells      flops     LVT       RVT       SLVT         macros
 ========== ========== ========= ========= ========= ============ =========
 rrx_lane   26,355     4,578     14,583    11,772    0            4 SRAMs
-rrx_top    9,199      923       3,653     5,546     0            8 lanes
+rrx_top    9,082      944       3,583     5,499     0            8 lanes
 ========== ========== ========= ========= ========= ============ =========
 
 The top's count is at eight lanes. Its flops include the four reset
@@ -23,9 +23,9 @@ Totals by lane count, synthesized cells:
 =========== ========== =========
 NUM_LANES   cells      SRAMs
 =========== ========== =========
-6           167,329    24
-7           193,684    28
-8           220,039    32
+6           167,212    24
+7           193,567    28
+8           219,922    32
 =========== ========== =========
 
 Eight lanes come nearest the planned 215,000 cells (2.3% above). After

@@ -35,7 +35,9 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq $tap_master} { incr taps }
 }
 set utilization [expr {100 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-if {$utilization > $utilization_limit} {
+if {![info exists utilization_limit]} {
+  pass [format "utilization %.2f%% (no limit at this level)" $utilization]
+} elseif {$utilization > $utilization_limit} {
   fail [format "utilization %.2f%% is above %.1f%%" $utilization $utilization_limit]
 } else {
   pass [format "utilization %.2f%% (limit %.1f%%)" $utilization $utilization_limit]

@@ -57,7 +57,6 @@ set pin_edges {
   south {core_clk ctrl_clk core_rst_n ctrl_rst_n ctl_* issue_* scan_*}
   north {opnd_* rslt_*}
 }
-set utilization_limit 100.0
 
 # PLACEMENT
 set place_density 0.6
