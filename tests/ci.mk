@@ -6,10 +6,10 @@
 test: test-lane test-top test-latency
 
 test-lane:
-	signoff run signoff/rrx_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_lane
+	signoff run signoff/rrx_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_lane
 
 test-top:
-	signoff run signoff/rrx_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
+	signoff run signoff/rrx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
 
 # EARLY SIGN-OFF
 # The lane is judged on the database that CI placed, the top on its

@@ -28,7 +28,7 @@ records.
 | control clock 533 MHz | worst slack +209.8 ps at placement | top-8 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
-| about 215,000 cells, 32 SRAMs | 220,039 cells after synthesis (8 x 26,355 + 9,199), 32 SRAMs | synthesis |
+| about 215,000 cells, 32 SRAMs | 219,922 cells after synthesis (8 x 26,355 + 9,082), 32 SRAMs; `NUM_LANES` = 8 | synthesis |
 | lane utilization 48% | 43.77% placed | lane-6 |
 | top channels 12 um at most | 5 um | top-8 |
 | SLVT at most 35% of cells per level | lane 0.0%, top 1.2% placed | lane-6, top-8 |
@@ -37,7 +37,12 @@ records.
 | hold at SS and FF | not measured: no clock tree yet | |
 | DRC, LVS, antennas | not run: not routed yet | |
 
-ALU latencies from 2 to 7 are all tested (`make test-latency`, 72 runs).
+Placement slack is at the slow corner with ideal clocks and estimated
+placement parasitics. A trial global route of the placed lane lost about 66
+ps against it (WNS -39.5 ps), which repair after global routing has to
+recover. The benches cover 100% of the RTL's lines and branches at both levels. ALU
+latencies from 2 to 7 are all tested (`make test-latency`, 72
+runs).
 
 ## Build and test
 
@@ -45,7 +50,7 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` on `rrx_lane` and
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `rrx_lane` and
 `rrx_top`, then the bench at every ALU latency. `make ci` adds the lane's flow
 from RTL through placement, the project's floorplan check and its test on a
 bad floorplan, the flow's own constraint and supply checks, and the early
