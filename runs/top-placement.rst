@@ -59,6 +59,23 @@ The core reset synchronizer has a fence of its own, 10 um wide, at the west
 end of the issue block, and ``issue_ready`` and ``issue_valid`` are pinned
 above it.
 
+Three RTL changes went in beside the fences, each answering a path that these
+placements showed:
+
+* Before top-6, the operand select path of swizzle stage 2 ran from the queue
+  entry through the bank compare, a 12-bit ones count and the select mux, 25
+  cell levels and 1,312 ps, and failed by 426 ps. Stage 1 now registers each
+  first appearance's read cycle.
+* Before top-7, that count in stage 1, the second worst path of top-6
+  (-22.7 ps through a ripple of adders), became two wide OR terms (at least
+  one and at least two earlier addresses), since a third earlier address
+  rejects the bundle. In top-7 the same endpoint had -0.2 ps.
+* Before top-8, the ``issue_ready`` register became cleared by the
+  synchronizer's first stage instead of being ANDed with it, which takes the
+  synchronizer's wire off the output path in any placement.
+
+So top-8's figures come from the fence and these changes together.
+
 ================================ ============ ============ ============
 figure                           top-6        top-7        top-8
 ================================ ============ ============ ============
