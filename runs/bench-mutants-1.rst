@@ -33,8 +33,13 @@ enable still comes from the command. Neither can change a port, so no test can
 catch them; they stay listed here as mutants that a test cannot reach. The
 tool did not prove them equal within its time limit on this design.
 
-The mutant run was not repeated after the new test; CI runs it on every
-landing.
+With the new test, a full CI run in a clean checkout (after the swizzle and
+issue-ready changes) left only the two port-invisible survivors at the top,
+renumbered by the changed RTL::
+
+    PASS  mutants      2 of 2 items passed, 883 s
+    note: survivor 19 (all): rtl/rrx_lane.sv:119: g_lane[7].u_lane.command_valid stuck at 1 in 'phase[1] & command_valid', in the logic of g_lane[7].u_lane.u_hold_first_gate.enable
+    note: survivor 102 (control): rtl/rrx_lane.sv:103: g_lane[2].u_lane.g_bank[0].u_bank.access stuck at 1
 
 The lane's own mutant run (``signoff run signoff/rrx_lane.toml --only
 mutants``, 101 s) passed its bars with four survivors::
