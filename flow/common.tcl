@@ -1,6 +1,17 @@
 source flow/platform.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set build build/$design
+
+# TRIALS
+# A trial of other settings runs the same stage scripts in a folder of its
+# own: FLOW_TRIAL names a Tcl file read after the level's setup, and
+# FLOW_BUILD the folder. Neither is set in the flow's own runs.
+if {[info exists ::env(FLOW_TRIAL)]} {
+  source $::env(FLOW_TRIAL)
+}
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build $::env(FLOW_BUILD)
+}
 set_thread_count 4
 
 # The kit's fast RVT view lacks a few arcs of the slow one, and the SRAM's
@@ -31,6 +42,10 @@ proc read_stage {name {corners slow}} {
   read_db $build/$name.odb
   read_constraints
   source $platform_dir/setRC.tcl
+  global signal_rc_layers
+  if {[info exists signal_rc_layers]} {
+    set_wire_rc -signal -layers $signal_rc_layers
+  }
   set_dont_use $dont_use_cells
 }
 

@@ -11,7 +11,14 @@ set_thread_count $route_threads
 # the repair touches are routed globally again and take their estimate from
 # those routes. Extraction in this session would drop the router's patches
 # and break the wires that the detailed router keeps.
+utl::teeStringBegin
 read_spef $build/8_route.spef
+set log [utl::teeStringEnd]
+# A SPEF node that names no pin leaves its net without parasitics, so the
+# repair would work on wrong delays.
+if {[regexp -line {^\[WARNING STA-\d+\].*not found.*$} $log line]} {
+  utl::error FLW 53 "routed parasitics do not match the database: $line"
+}
 report_stage 9_eco_start
 
 # NET SNAPSHOT
@@ -30,6 +37,48 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
 }
 
+# HOLD AT THE ENDPOINTS
+# The resizer's hold repair stops on the lane's input register, whose enable
+# comes through the balanced bcast_load tree, which repair may not touch
+# (run lane-10: 392 endpoints found, 5 buffers inserted, then no progress).
+# What is left gets a hold cell straight in front of the endpoint, where
+# the setup slack at the slow corner leaves room for it; each round times
+# the design again.
+proc fix_hold_at_endpoints {margin} {
+  global hold_cell
+  set inserted 0
+  set skipped {}
+  for {set round 0} {$round < 6} {incr round} {
+    # Endpoints and their setup slack are read before the netlist changes.
+    # Timing path objects are not used: read after an edit, they crash the
+    # tool, so the registers' data pins are read instead.
+    set endpoints {}
+    foreach pin [all_registers -data_pins] {
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold >= $margin} continue
+      lappend endpoints [get_full_name $pin] [get_property $pin slack_max]
+    }
+    set count 0
+    foreach {name setup} $endpoints {
+      if {$setup < 40} {
+        dict set skipped $name 1
+        continue
+      }
+      set cell eco_hold_[incr ::eco_hold_count]
+      if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+                    -buffer_name $cell -net_name ${cell}_net} message]} {
+        utl::warn FLW 55 "no hold cell at $name: $message"
+        dict set skipped $name 1
+        continue
+      }
+      incr count
+    }
+    incr inserted $count
+    if {!$count} break
+  }
+  utl::info FLW 54 "$inserted hold cells in front of endpoints, [dict size $skipped] endpoints left without one"
+}
+
 # REPAIR
 keep_through_nets
 # The incremental router starts from a fresh global route of the routed
@@ -38,8 +87,10 @@ keep_through_nets
 set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 set_global_routing_layer_adjustment M2-$max_route_layer $route_adjustment
 global_route -start_incremental -allow_congestion
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
+fix_hold_at_endpoints $eco_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -19,15 +19,22 @@ set congestion_args {}
 if {$route_allow_congestion} {
   set congestion_args {-allow_congestion}
 }
+set critical_args {}
+if {[info exists route_critical_nets]} {
+  set critical_args [list -critical_nets_percentage $route_critical_nets]
+}
 global_route -congestion_report_file $build/reports/7_groute.congestion.rpt \
-  -congestion_iterations $route_congestion_iterations -verbose {*}$congestion_args
+  -congestion_iterations $route_congestion_iterations -verbose {*}$congestion_args {*}$critical_args
 estimate_parasitics -global_routing
 
 # REPAIR
 keep_through_nets
 # Repair moves few cells here, so the routes are mended incrementally.
 global_route -start_incremental
-repair_design
+# Routed wires load the long nets more than the global routes, and the
+# routed lane of run lane-10 missed the 320 ps slew limit on 22 pins, so the
+# limits are met here with a margin.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

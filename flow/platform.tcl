@@ -51,6 +51,7 @@ set site_width 0.054
 set row_height 0.27
 set tap_master TAPCELL_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_L
+set hold_cell HB1xp67_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -85,7 +85,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.5
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $sram_master \

@@ -41,6 +41,14 @@ set pin_edges {
 }
 set utilization_limit 48.0
 set strap_pitch 5.4
+# The rows in the two bank channels end at the banks' halos, 20 um apart.
+# At an offset of 1.5 the last strap pair stood 3.8 um from the west
+# channel's east row end, and the clock buffer there saw the worst drop of
+# the lane (0.64% VDD, 0.68% VSS; run signoff-1, all 59 cells over 0.5% in
+# that corner). At 4.14 every channel row end lies within 2.62 um of a VDD
+# strap and 2.81 um of a VSS strap, about as far as the middle of a pitch
+# (2.7 um) elsewhere.
+set strap_offset 4.14
 set strip_registers {command_* phase*}
 
 # PLACEMENT
