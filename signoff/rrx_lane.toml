@@ -15,6 +15,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "full scan: mux-D flops swapped in and chains stitched by the flow, shift enable low in function"
 
+# LANE BENCH
+# The lane at its own ports, with every bcast_ field junk outside the load
+# cycle and lane resets between a launch and its result.
+[[extra_bench]]
+top = "rrx_lane_tb"
+files = ["tb/rrx_lane_tb.sv"]
+plusargs = ["+test=windows +seed=3", "+test=lane_reset +seed=5"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]

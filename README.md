@@ -45,7 +45,7 @@ repair stage is written but has not run to a result.
 The lane's clock tree and the top's trunk are described in `doc/plan.rst`
 (Clock trees as built). The benches cover 100% of the RTL's lines and branches
 at both levels, and coverage runs in CI. ALU latencies from 2 to 7 are all
-tested (`make test-latency`, 72 runs).
+tested (`make test-latency`, 72 runs of the top's bench and 12 of the lane's).
 
 ![Routed lane, run lane-10: SRAMs grey along the south, flip-flops blue, logic green, buffers yellow, clock gates red](doc/lane_routed.png)
 
@@ -53,11 +53,13 @@ tested (`make test-latency`, 72 runs).
 
 ## RTL freeze
 
-The RTL, the reference model and the testbench are frozen at commit `c4ed69b`
-(Lane: work-item index copies and a load-enabled input register). Its two
-changes came from the first clock-tree runs (`runs/lane-clock-tree.rst`).
-Every figure of the routed runs comes from that RTL. A later RTL change needs
-a reason from a report, a review or a failing test.
+The RTL and the reference model are frozen at commit `c4ed69b` (Lane:
+work-item index copies and a load-enabled input register). Its two changes
+came from the first clock-tree runs (`runs/lane-clock-tree.rst`). Every
+figure of the routed runs comes from that RTL. A later RTL change needs a
+reason from a report, a review or a failing test. The lane's own bench was
+added after the freeze, for mutants that the top's bench left alive; it
+changes no RTL.
 
 ## Build and test
 
@@ -108,7 +110,7 @@ as installed. No sign-off check needed a 'tool:' row so far.
 | --- | --- |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | reference model and the SRAM simulation model |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking testbenches of the top and of the lane alone |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations (locked limits included unchanged) |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow: common stages and each level's setup, floorplan, clock and ECO files |
