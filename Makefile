@@ -173,15 +173,23 @@ pictures: build/pic/rrx_lane_layout.png build/pic/rrx_top_layout.png build/pic/r
 # SIGN-OFF
 # Both levels from the committed files to GDS, the sign-off command at each
 # level, then the project's own checks. It takes hours and runs outside CI;
-# make -k signoff goes on past a failing step.
+# make -k signoff goes on past a failing step. Each level's run writes its
+# figures to runs/signoff.csv, which is committed with the run's record.
 .PHONY: signoff signoff-lane signoff-top own-signoff-checks pictures
 signoff: signoff-lane signoff-top own-signoff-checks
 
 signoff-lane: build/rrx_lane/final.odb build/rrx_lane/final.gds
-	signoff run signoff/rrx_lane.toml -j 8 --out build/signoff/rrx_lane
+	signoff run signoff/rrx_lane.toml -j 8 --record --out build/signoff/rrx_lane
 
-signoff-top: build/rrx_top/final.odb build/rrx_top/final.gds build/rrx_lane/abstract.lef
-	signoff run signoff/rrx_top.toml -j 8 --out build/signoff/rrx_top
+signoff-top: build/rrx_top/final.odb build/rrx_top/final.gds build/rrx_lane/abstract.lef signoff/rrx_top.power.toml
+	signoff run signoff/rrx_top.toml -j 8 --record --out build/signoff/rrx_top
+
+# SUPPLY SOURCES
+# The plan's bumps (a VDD and a VSS bump every 50 um each way) as the top's
+# feed points for the drop check. The sign-off configuration includes the
+# file, so it is committed; it follows the floorplan's die and M9 straps.
+signoff/rrx_top.power.toml: build/rrx_top/3_floorplan.odb scripts/bump_sources.tcl
+	ODB=$< SOURCES=$@ $(OPENROAD) scripts/bump_sources.tcl
 
 own-signoff-checks: build/rrx_lane/final.odb build/rrx_top/final.odb
 	BLOCK=rrx_lane ODB=build/rrx_lane/final.odb $(OPENROAD) scripts/check_floorplan.tcl

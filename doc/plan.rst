@@ -315,11 +315,17 @@ Top
 The top is planned at about 935 x 225 um. The lanes stand in lane order along
 the north edge, lane 0 at the west end, separated by channels of about 5 um
 that carry wiring only (12 um at most). The strip along the south edge is
-20 um tall.
+20 um tall in this sizing; as built it is 30 um tall (see below).
 
    width = 8 x 110.88 + 7 x 5 + about 13 of margin = 935 um
 
    height = 200 + 20 + about 5 of margin = 225 um
+
+As built, the strip is 30 um tall and the die 932.1 x 225.2 um (the lanes are
+193 um tall). At 20 um the strip's middle, where the queue and swizzle send the
+window command east and west, overflowed global routing by up to six tracks
+a GCell on M6 (run top-9); at 30 um, with the queue and swizzle placed at a
+density of 0.4, global route has no overflow (trial t1, ``runs/top-route.rst``).
 
 The aspect is about 4.2:1. Channels at their 12 um limit would make the top
 984 um wide. With fewer lanes the top shortens and its aspect falls below 4:1:

@@ -65,5 +65,61 @@ next are a taller strip (30 um instead of 20), fewer via stacks into the lanes
 
 Detailed routing of the congested guides started on eight threads with at most
 four iterations. Its first iteration was 30% through, with about 10,000
-markers, after 20 minutes, when this record was written, so the top has no
-routed database, GDS or sign-off run yet.
+markers, after 20 minutes, when it was stopped; top-9 has no routed database.
+
+Trials toward a clean global route and timing
+=============================================
+
+The trials ran the flow's stage scripts in folders of their own with one or
+two settings changed (``FLOW_TRIAL``), on the routed lane's views of run
+lane-10, and were judged at global route (t1 to t3) or at placement (t4 to
+t10), with the worst setup paths grouped by start and end.
+
+===== ============================================== ========================================
+trial change against the one before                   result
+===== ============================================== ========================================
+t1    strip 30 um, placement density 0.4             global route: no overflow (M2 18%, M4
+                                                     23%, M6 6%); WNS -479 ps on global-route
+                                                     parasitics before repair
+t2    t1 with a 240 um issue fence                   no overflow; WNS -402 ps; kept at 160 um
+t3    strip 20 um, density 0.35, 240 um fence        still in overflow rounds after 15 min;
+                                                     stopped
+t4    t1 with each lane's reset register kept        placement WNS -180 ps; after the clock
+      apart in synthesis                             tree -157 ps, hold -54 ps at the lanes'
+                                                     chain inputs
+t5    t4 with issue_ready's register in the          placement WNS -154 ps
+      synchronizer's fence
+t6    t5 with the scheduler's registers fenced       -167 ps: fences bind only after global
+      in the issue block                             placement, and the scheduler's logic
+                                                     stayed where it had been placed
+t7    t5 with the lanes' chain inputs buffered       -369 ps
+t8    t6 with global placement inside the fences     global placement diverged (GPL-0304)
+t9    t7 with ``core_rst_n`` beside the              -322 ps, now only on the error stop
+      synchronizer
+t10   t9 with the control block beside the issue     +1.6 ps; error stop +8.7 ps
+      block
+===== ============================================== ========================================
+
+The lanes' resets
+-----------------
+
+Synthesis had merged the eight alike lane reset registers and the top's
+logic reset register into one, which then drove all eight lanes and the
+scheduler from one place (-180 ps at global route in t1). The top's
+synthesis now keeps them apart, and the clock stage clocks each lane's reset
+register from that lane's trunk tap, delayed to the registers' time.
+
+The error stop
+--------------
+
+A lane's ``stat_error`` reaches ``issue_ready``'s register in the same cycle
+(the error stop of ``doc/interface.rst``). With the control block at the
+die's west end, the scheduler's registers followed the control block's reads
+there, and in t9 the path ran from lane 0 east to an OR gate under lane 2, on
+to a NOR gate under lane 5, back west to the scheduler at x = 70 um and east
+again to the register at x = 376 um, about 1.4 mm. The fences did not help,
+since they bind only after global placement (t6), and global placement inside
+the fences diverged (t8). With the control block just west of the issue block
+(t10) the scheduler sits in the middle and the path meets timing at
+placement. The control clock still enters at the southwest corner and runs
+about 300 um to the block.

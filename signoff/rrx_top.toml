@@ -1,4 +1,5 @@
-include = "signoff/rrx_top.limits.toml"
+# The supply sources are the plan's bumps, written by scripts/bump_sources.tcl.
+include = ["signoff/rrx_top.limits.toml", "signoff/rrx_top.power.toml"]
 design = "designs/rrx_top.json"
 
 # The control clock is the core clock divided by two in the shader core, so

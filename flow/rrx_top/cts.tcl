@@ -27,8 +27,24 @@ proc sta_pin {term} {
   return [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
 
+# Each lane's reset register stands under its lane, so it takes its clock
+# from that lane's tap, delayed to the registers' time, rather than from
+# the strip's register tree (trial t4: up to 124 ps late on that tree).
+proc lane_reset_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.lane_rst_n} [$inst getName] -> lane]} {
+      lappend pins $lane [$inst findITerm CLK]
+    }
+  }
+  return $pins
+}
+
 proc clock_tree_before {} {
   foreach pin [lane_clock_pins] {
+    $pin disconnect
+  }
+  foreach {lane pin} [lane_reset_clock_pins] {
     $pin disconnect
   }
 }
@@ -100,11 +116,14 @@ proc clock_tree_after {} {
   set feed $port_net
   set step 0
   set trunk_nets {}
+  set taps {}
   foreach pin $lanes {
     lassign [$pin getAvgXY] found x y
     set trunk [add_buffer $clock_trunk_buffer clock_trunk$step $feed {} $x [expr {$y - 3000}]]
     set tap [add_buffer $clock_tap_buffer clock_tap$step $trunk {} $x [expr {$y - 1000}]]
     $pin connect $tap
+    regexp {(\d+)} [[$pin getInst] getName] -> lane
+    dict set taps $lane [$tap getName]
     lappend trunk_nets [list $x $trunk]
     set feed $trunk
     incr step
@@ -129,6 +148,14 @@ proc clock_tree_after {} {
     set name [[$pin getInst] getName]
     delay_load $pin clock_[regsub -all {[^A-Za-z0-9]+} $name _] \
       "expr {\[get_property \[sta_pin $pin\] arrival_max_rise\] + $lane_latency}" $goal
+  }
+
+  # LANE RESET REGISTERS
+  foreach {lane pin} [lane_reset_clock_pins] {
+    $pin connect [$block findNet [dict get $taps $lane]]
+    set name [[$pin getInst] getName]
+    delay_load $pin clock_lane_reset_$lane \
+      "get_property \[get_pins {$name/CLK}\] arrival_max_rise" $goal
   }
 
   # TOP REGISTERS

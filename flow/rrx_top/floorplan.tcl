@@ -47,30 +47,36 @@ foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
 }
 
 # SOUTH STRIP FENCES
-# The control registers and their reset synchronizer sit at the west end,
-# next to the clock pins; queue and swizzle in the middle, under the issue
-# pins. The core reset synchronizer sits at the west end of the issue
-# block, beside issue_ready, which its output gates at once on a reset and
-# which has 438 ps from the clock. The scheduler is left free: its counters
-# are read from the west end and follow their readers. Each fence spans the
-# core's height, whose only rows there are the strip's, so that cells
-# placed over a lane join it on their way down.
+# Queue and swizzle sit in the middle, under the issue pins. The core reset
+# synchronizer and issue_ready's register sit at the west end of the issue
+# block, beside the issue_ready pin, which has 438 ps from the clock and
+# which the synchronizer's first stage clears at once. The control registers
+# and their reset synchronizer sit west of that, or at the die's west end,
+# next to the clock pins, if the level's setup says so. The scheduler is
+# left free and follows the control block's reads. Each fence spans the
+# core's height, whose only rows there are the strip's, so that cells placed
+# over a lane join it on their way down. A cell that matches two fences
+# joins the first.
 set core_top [expr {round(($core_margin + $core_height) * $dbu)}]
 set issue_west [expr {$die_width / 2 - $issue_width / 2}]
 set reset_west [expr {$issue_west - $reset_width}]
+set control_west [expr {$control_beside_issue ? $reset_west - $control_width : $core_margin}]
 foreach {name x0 x1 patterns} [list \
-  control $core_margin [expr {$core_margin + $control_width}] $control_cells \
+  control $control_west [expr {$control_west + $control_width}] $control_cells \
   reset $reset_west $issue_west $reset_cells \
   issue $issue_west [expr {$die_width / 2 + $issue_width / 2}] $issue_cells] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_margin * $dbu)}] [expr {round($x1 * $dbu)}] $core_top
   set group [odb::dbGroup_create $region $name]
-  set cells [get_cells $patterns]
-  foreach cell $cells {
-    $group addInst [sta::sta_to_db_inst $cell]
+  set count 0
+  foreach cell [get_cells $patterns] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getGroup] ne "NULL"} continue
+    $group addInst $inst
+    incr count
   }
-  utl::info FLW 41 "[llength $cells] cells fenced into $name"
+  utl::info FLW 41 "$count cells fenced into $name"
 }
 
 # TAPS
@@ -103,10 +109,11 @@ add_pdn_connect -grid lanes -layers {M5 M8}
 pdngen
 
 # PINS
-# Clocks at the southwest corner, control port, resets and the control
-# domain's chain at the west end of the south edge, issue and the core
-# chains in the middle, and each lane's scan chains under that lane, at its
-# end away from the issue pins.
+# Clocks at the southwest corner. The control port, its reset and the
+# control domain's chain sit under the control block; the core reset,
+# issue_ready and issue_valid above the core synchronizer; issue and the
+# core chains in the middle; and each lane's scan chains under that lane, at
+# its end away from the issue pins.
 proc bits {name first count} {
   set names {}
   for {set bit $first} {$bit < $first + $count} {incr bit} {
@@ -116,11 +123,11 @@ proc bits {name first count} {
 }
 
 set_io_pin_constraint -pin_names {core_clk ctrl_clk} -region [format "bottom:%.3f-%.3f" 1.0 4.0]
-set control_pins [concat core_rst_n ctrl_rst_n [lmap port [get_ports ctl_*] {get_full_name $port}] {scan_in[2]} {scan_out[2]}]
+set control_pins [concat ctrl_rst_n [lmap port [get_ports ctl_*] {get_full_name $port}] {scan_in[2]} {scan_out[2]}]
 set_io_pin_constraint -pin_names $control_pins \
-  -region [format "bottom:%.3f-%.3f" 4.0 [expr {$control_width - 4.0}]]
+  -region [format "bottom:%.3f-%.3f" [expr {$control_west + 4.0}] [expr {$control_west + $control_width - 4.0}]]
 set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names {issue_ready issue_valid} -region [format "bottom:%.3f-%.3f" $reset_west $issue_west]
+set_io_pin_constraint -pin_names {core_rst_n issue_ready issue_valid} -region [format "bottom:%.3f-%.3f" $reset_west $issue_west]
 set issue_pins [concat [bits issue_bundle 0 332] scan_en [bits scan_in 0 2] [bits scan_out 0 2]]
 set_io_pin_constraint -pin_names $issue_pins \
   -region [format "bottom:%.3f-%.3f" [expr {$middle - $issue_width / 2}] [expr {$middle + $issue_width / 2}]]
@@ -164,3 +171,27 @@ foreach term [$block getBTerms] {
   incr north
 }
 utl::info FLW 43 "$north operand and result pins above their lanes"
+
+# SCAN INPUT BUFFERS
+# Each lane chain's input comes straight from its port under the lane, where
+# the strip has rows. A buffer there takes the net off the nets between
+# ports and blocks that repair keeps off, so hold repair can pad it (-54 ps
+# at lane 2's chain input after the clock tree, trial t4).
+set buffered 0
+foreach term [$block getBTerms] {
+  if {![string match scan_in* [$term getName]]} continue
+  set net [$term getNet]
+  set to_lane 0
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} { set to_lane 1 }
+  }
+  if {!$to_lane} continue
+  set name scan_in_buffer$buffered
+  lassign [$term getFirstPinLocation] found pin_x pin_y
+  set x [expr {$core_margin + [snap [expr {$pin_x / double($dbu) - $core_margin}] $site_width]}]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_net \
+    -location [list $x $core_margin]
+  incr buffered
+}
+global_connect
+utl::info FLW 44 "$buffered lane chain inputs buffered"

@@ -17,7 +17,11 @@ set rtl_files {
   rtl/rrx_lane.sv
   rtl/rrx_top.sv
 }
-set kept_registers {}
+# Each lane takes its reset through a register of its own under it, and the
+# top's logic through another; the five are alike in the RTL, and merged
+# into one they sent a single register's output 470 um to the far lanes
+# and the scheduler (-180 ps at global route, trial t1).
+set kept_registers {rrx_top/w:g_lane*lane_rst_n rrx_top/w:core_logic_rst_n}
 set black_boxes {rrx_lane}
 set block_lefs {build/rrx_lane/abstract.lef}
 set block_gds {build/rrx_lane/final.gds}
@@ -42,15 +46,26 @@ set scan_chain_limit 1200
 # FLOORPLAN
 set core_margin 0.54
 set lane_channel 5.0
-set strip_height 20.0
+# At 20 um the strip's middle overflowed by up to six tracks (run top-9,
+# 3,589 GCells, M6 horizontal); at 30 um with the placement density below,
+# global route has no overflow (trial t1).
+set strip_height 30.0
 set north_gap 1.08
 set macro_halo 1.0
 set control_width 60.0
+# The control block stands just west of the issue block rather than at the
+# die's west end. At the west end the scheduler followed the control reads
+# there, and the error stop ran from the lanes west to the scheduler and back
+# to issue_ready's register, up to 1.4 mm (-322 ps on placement, trial t9;
+# +8.7 ps beside the issue block, trial t10).
+set control_beside_issue 1
 set issue_width 160.0
 set control_cells {u_ctrl_regs.* u_ctrl_reset_sync.*}
 set issue_cells {u_issue_queue.* u_swizzle.*}
 set reset_width 10.0
-set reset_cells {u_core_reset_sync.*}
+# issue_ready's register stands with the synchronizer beside its pin; in the
+# issue fence it lay 150 um from the pin (trial t4).
+set reset_cells {u_core_reset_sync.* u_issue_queue.ready*}
 set mesh_pitch 20.0
 set max_route_layer M7
 set max_supply_layer M9
@@ -61,7 +76,13 @@ set pin_edges {
 }
 
 # PLACEMENT
-set place_density 0.6
+# The queue and swizzle packed at 0.6 took all the strip's tracks over
+# their middle; at 0.4 they spread over the issue fence.
+set place_density 0.4
+# The top's long wires run on M4 to M7 (the plan's M6 trunk and M4 in the
+# strip), so placement estimates their delay with those layers' RC rather
+# than the platform's M2-weighted default.
+set signal_rc_layers {M4 M5 M6 M7}
 set setup_margin 0
 set balanced_inputs {}
 
@@ -77,17 +98,14 @@ set clock_tap_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10
 
 # ROUTING
-# The strip's middle, where the window command fans out to every lane,
-# overflowed horizontally by one or two tracks a GCell at an adjustment of
-# 0.25, so the top's routers work closer to the tracks' capacity.
+# The top's routers work closer to the tracks' capacity than the platform's
+# adjustment of 0.25: the strip is the only room for the window command.
 set route_adjustment 0.15
-
-# The strip still overflows at 0.15 (about 2,400 GCells, by one or two
-# tracks), and rounds of rerouting did not converge in an hour. The fix is a
-# taller strip; until then the top is routed congested, after a few rounds,
-# so that its whole sign-off is on record.
-set route_allow_congestion 1
-set route_congestion_iterations 3
+set route_allow_congestion 0
+set route_congestion_iterations 100
+# The error stop and the lanes' resets cross the strip in one cycle, so the
+# most critical nets take the upper layers.
+set route_critical_nets 10
 set route_threads 8
 
 # A few markers can hold out against every later iteration, each of which
