@@ -12,6 +12,15 @@ if {[info exists ::env(FLOW_TRIAL)]} {
 if {[info exists ::env(FLOW_BUILD)]} {
   set build $::env(FLOW_BUILD)
 }
+
+# PLACEMENT REACH
+# Repair after global routing places buffers along the routes. A level whose
+# routes cross hardened blocks sets how far legalisation may move a cell.
+set placement_reach {}
+if {[info exists max_displacement]} {
+  set placement_reach [list -max_displacement $max_displacement]
+}
+
 set_thread_count 4
 
 # The kit's fast RVT view lacks a few arcs of the slow one, and the SRAM's

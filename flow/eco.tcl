@@ -6,6 +6,18 @@ read_stage 8_route {slow fast}
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
 
+# A level whose repair cannot complete names the reason in its setup; the
+# routed database then goes on unchanged, and the stage says so.
+if {[info exists eco_skip]} {
+  utl::warn FLW 56 "repair on the routed database skipped: $eco_skip"
+  write_stage 9_eco
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  report_stage 9_eco
+  report_clock_tree 9_eco
+  exit
+}
+
 # PARASITICS
 # Timing starts from the wires that the routing stage extracted; nets that
 # the repair touches are routed globally again and take their estimate from
@@ -91,7 +103,7 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 fix_hold_at_endpoints $eco_hold_margin
-detailed_placement
+detailed_placement {*}$placement_reach
 check_placement -verbose
 
 set moved {}

@@ -112,6 +112,11 @@ set route_threads 8
 # takes minutes, so the router stops after this many; the rest is on record.
 set route_iterations 4
 
+# Repair after global routing put 213 buffers over the lanes, where no rows
+# are, farther than legalisation's default reach of 100 rows (trial t10).
+# They may move down to the strip.
+set max_displacement {30 200}
+
 # ECO
 # Flat timing reads hold inside a block a few picoseconds worse than the
 # block alone, so the routed block keeps a margin.
