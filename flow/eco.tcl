@@ -103,6 +103,7 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 fix_hold_at_endpoints $eco_hold_margin
+adopt_fence_cells
 detailed_placement {*}$placement_reach
 check_placement -verbose
 

@@ -37,6 +37,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+adopt_fence_cells
 detailed_placement {*}$placement_reach
 check_placement -verbose
 global_route -end_incremental {*}$congestion_args -congestion_report_file $build/reports/7_groute.incremental.rpt

@@ -112,9 +112,9 @@ set route_threads 8
 # takes minutes, so the router stops after this many; the rest is on record.
 set route_iterations 4
 
-# Repair after global routing put 213 buffers over the lanes, where no rows
-# are, farther than legalisation's default reach of 100 rows (trial t10).
-# They may move down to the strip.
+# Repair after global routing puts buffers along routes that cross the
+# lanes, where no rows are (213 in trial t10). Each joins the fence below it
+# and may move down to the strip, up to 200 um.
 set max_displacement {30 200}
 
 # ECO
