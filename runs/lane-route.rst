@@ -42,3 +42,46 @@ two tries stopped in the incremental global router (GRT-0116, congestion
 reported by a fresh global route of the routed database); it now runs with
 ``-allow_congestion`` at both ends and leaves the result to the detailed
 router.
+
+Run lane-11
+-----------
+
+Lane-11 rebuilt the lane from synthesis with three changes: the M5 strap
+pairs moved 2.64 um east (offset 4.14 um) so that every row end in the bank
+channels lies within 2.8 um of a strap, global-route repair meeting the slew
+and capacitance limits with 20 ps and 10 fF of margin, and a routed repair
+that also mends slew and pads hold in front of the endpoints where the
+resizer stops.
+
+=============================== ==================================
+point                           figure
+=============================== ==================================
+placement                       WNS +5.6 ps, utilization 43.76%
+clock tree                      WNS -10.4 ps, hold -28.5 ps
+global route                    WNS -37.4 ps, hold -23.8 ps,
+                                no overflow
+detailed route                  seven iterations, 72 minutes on
+                                eight threads; markers 12,330,
+                                2,492, 1,897, 56, 9, 9, 0
+flow's extraction (SS, FF)      WNS +22.8 ps, hold -26.3 ps
+                                (TNS -157.6 ps), utilization 46.26%
+register clocks (SS)            175 to 241 ps from the pin
+=============================== ==================================
+
+The routed repair did not finish. Its resizer found 589 hold endpoints and
+inserted 309 buffers, the endpoint pass added three hold cells and left 359
+endpoints whose setup slack was under 40 ps, and its detailed routing
+stopped in the third iteration (133 markers) on::
+
+    [ERROR DRT-1231] Pin stage_word\[992\]$_DFF_P_/SI does not have access point
+
+A scan input of a staging register lost its access after the repair's
+placement changes. The lane's setup now names this reason (``eco_skip``),
+and its repair stage passes the routed database on unchanged, so lane-11's
+final database is the detailed-route one. Its hold misses at FF stand in
+the sign-off run.
+
+Since a shared flow script changed while lane-11 was running, the flow's
+content stamps for its stages no longer matched; the stages after detailed
+routing (repair, final, GDS, views) ran from the same scripts and recipes by
+direct commands rather than through make.
