@@ -208,7 +208,7 @@ stage under each lane drives that lane's ``core_rst_n``, and an identical stage
 drives the top's core logic, so the top and every lane take reset at the same
 edge. The asynchronous stage clears the ``issue_ready`` register and gates the
 AXI readies, so every ready output falls with its reset pin. The soft reset uses the same per-lane stages once the bundles in
-flight have finished. The control synchronizer sits at the west end. The edge
+flight have finished. The control synchronizer sits with the control block. The edge
 counts are given in "Guilin-RRX interface", section Resets.
 
 Floorplan
@@ -350,8 +350,14 @@ The aspect is about 4.2:1. Channels at their 12 um limit would make the top
 Each lane's ``opnd_`` and ``rslt_`` pins at the top lie straight above the
 lane's own. Queue, swizzle, scheduler and the core reset synchronizer sit in
 the middle of the strip under the ``issue_`` pins. The control registers and
-the control reset synchronizer sit at the west end beside the clock pins,
-with ``ctl_`` and the reset pins on the west edge. M6 is horizontal and M7
+the control reset synchronizer sit just west of them, with ``ctl_`` and
+``ctrl_rst_n`` on the south edge below, and ``core_rst_n`` beside
+``issue_ready`` above the core synchronizer. The clock pins stay at the
+southwest corner. (The plan had put the control block at the west end; there
+the scheduler followed the control block's reads, and the error stop ran
+about 1.4 mm from a lane west to the scheduler and back to ``issue_ready``'s
+register, 322 ps over on placement. Beside the issue block it meets timing at
+placement; ``runs/top-route.rst``.) M6 is horizontal and M7
 vertical in this kit. The top runs its east-west wires (clock trunk, window
 commands) on M6 over the strip and the south part of the lanes, uses M4 inside
 the strip, and uses M7 for drops. The window command leaves the stage 2
@@ -392,7 +398,7 @@ and the strip are delayed to match it. The 55 ps kept under the cap is for the
 kit update's 12% more wire capacitance on M2 to M7. It covers a rise of 10% of
 the whole insertion. The real rise is below 12% because part of every stage's
 delay is the cell's own, and the ECO build's clock check confirms it.
-``ctrl_clk`` enters beside ``core_clk`` and feeds only the west end. Its sinks fall in the same window, so the synchronous crossings
+``ctrl_clk`` enters beside ``core_clk`` and feeds only the control block. Its sinks fall in the same window, so the synchronous crossings
 between the domains see only local skew.
 
 SRAM clock

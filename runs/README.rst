@@ -27,6 +27,11 @@ lane-9  clock tree      -5.2     -23.7    -7.7 n/a      n/a 4,124.6    lane-cloc
 lane-10 global route    -3.7     -11.6    -14  0        n/a n/a        lane-clock-tree.rst
 lane-10 detailed route  +39.5    0.0      -36  0        0   4,187.1    lane-route.rst
 lane-10 sign-off        -22.3    n/a      -11  0        0   4,104      signoff-1.rst
+lane-11 placed          +5.6     0.0      n/a  n/a      n/a 3,687.3    lane-route.rst
+lane-11 clock tree      -10.4    -23.4    -29  n/a      n/a 4,133.6    lane-route.rst
+lane-11 global route    -37.4    -100.4   -24  0        n/a 4,218.9    lane-route.rst
+lane-11 detailed route  +22.8    0.0      -26  0        0   4,218.9    lane-route.rst
+lane-11 sign-off        -48.3    n/a      -17  0        0   4,135.8    signoff-2.rst
 top-1   repair          -847.9   -98,174  n/a  n/a      n/a n/a        carry-map.rst
 top-2   legalisation    -178.4   -37,532  n/a  n/a      n/a n/a        top-port-buffers.rst
 top-3   legalisation    -178.4   n/a      n/a  n/a      n/a n/a        top-port-buffers.rst

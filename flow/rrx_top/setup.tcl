@@ -118,6 +118,10 @@ set route_iterations 4
 set max_displacement {30 200}
 
 # ECO
+# The same stage stopped on DRT-1231 on the lane (run lane-11), which is not
+# understood yet, so the top goes on as routed until it is.
+set eco_skip "the stage's detailed routing stopped on DRT-1231 on the lane (run lane-11)"
+
 # Flat timing reads hold inside a block a few picoseconds worse than the
 # block alone, so the routed block keeps a margin.
 set eco_hold_margin 8
