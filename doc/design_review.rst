@@ -93,10 +93,10 @@ Findings of the review
      - serious
      - 22 um channels with about 800 usable tracks (64%), and the hold
        registers north of the mouths.
-     - the flow's global route of the lane (run lane-10): no overflow, M3 at
-       50% overall, the channels at 50 to 85% of their tracks in the
-       congestion map (``doc/lane_congestion.png``); detailed routing ended
-       with no marker (``runs/lane-route.rst``)
+     - the flow's global route of the lane (runs lane-10 and lane-11): no
+       overflow, M3 at 50% overall, the channels at 50 to 85% of their tracks
+       in the congestion map of lane-10 (``doc/lane_congestion.png``);
+       detailed routing ended with no marker in both (``runs/lane-route.rst``)
    * - 9
      - In a 97 x 190 um lane the SRAMs take 30.5%, which leaves 3,228 um2 at
        48% for about 25,000 cells. That gave 53 to 58% after the clock tree.
@@ -104,8 +104,8 @@ Findings of the review
      - A lane of 110.88 x 200 um, with the final outline set by trial
        placement and recorded in the runs.
      - the project's utilization check (``scripts/check_floorplan``): 43.78%
-       on the placed lane (run lane-5), 46.1% on the routed lane (run
-       lane-10), under the 48% limit
+       on the placed lane (run lane-5), 46.1% and 46.26% on the routed lanes
+       of runs lane-10 and lane-11, under the 48% limit
    * - 10
      - The clock trunk and the broadcast ran east-west on M7, which is
        vertical in the kit.
@@ -123,10 +123,10 @@ Findings of the review
      - serious
      - 0.5% for the lane and 2.5% for the top as the locked limits, bumps
        modelled under their pads, and extra M8 straps over the SRAM rows.
-     - the sign-off IR check of ``rrx_lane`` (run signoff-1): 0.64% on VDD
-       and 0.68% on VSS against its 0.5% share, a miss listed in
-       ``signoff/pending``; the top's IR check has not run (the top is not
-       routed to a result yet)
+     - the sign-off IR check of ``rrx_lane``: 0.64% on VDD and 0.68% on VSS
+       in run signoff-1, worst at a channel row end 3.8 um from a strap; with
+       the straps moved against the row ends (run lane-11) it passes within
+       0.5% (run signoff-2). The top's check: see ``runs/signoff-2.rst``
    * - 12
      - With the lane clock pin where the two inner macros meet, the clock ran
        84 um north to its first buffer and back down the channels to the
@@ -134,9 +134,9 @@ Findings of the review
      - serious
      - A 10 um row strip under the macros holds the clock root, the ICGs and
        the input register, with ``core_clk`` in the middle of the south edge.
-     - the lane's tree runs from the strip; the routed lane's view puts its
-       registers 159 to 220 ps beyond its pin at SS (run lane-10), against
-       170 ps planned. The
+     - the lane's tree runs from the strip; the routed lane's registers lie
+       159 to 220 ps beyond its pin at SS in run lane-10 and 175 to 241 ps in
+       run lane-11 (the flow's extraction), against 170 ps planned. The
        project's insertion and skew check (``make clock-check``) reads the
        whole hierarchy; its figures are in ``runs/signoff-1.rst``
    * - 13
@@ -189,10 +189,11 @@ Findings of the review
      - The SRAMs are clocked about 50 ps ahead of the registers that drive
        them, so clock-to-Q covers the hold. The plan's offset in the other
        direction would add to the hold requirement.
-     - lane sign-off hold at the fast corner (run signoff-1): no SRAM input
-       among the 68 hold misses (all ``bcast_lit`` into the input register,
-       -11 ps at worst). The tree put the SRAM clocks level with the
-       registers rather than ahead, and hold buffers cover the inputs
+     - lane sign-off hold at the fast corner: in run signoff-1 no SRAM input
+       was among the 68 hold misses; in run signoff-2, whose routed repair was
+       skipped, 105 SRAM address inputs miss by up to 16.7 ps at FF. The tree
+       puts the SRAM clocks level with the registers rather than ahead, so the
+       inputs rest on hold buffers
    * - 20
      - A result that came late was written into the next bundle's slot,
        because the lane wrote on its own timing.

@@ -420,34 +420,36 @@ Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The lane's tree is built by the tree builder from the root in the strip, with
-each clock gate moved to the middle of its registers first. On the routed
-lane's view its registers lie 159 to 220 ps beyond the lane's clock pin at SS
-(``min_clock_tree_path`` and ``max_clock_tree_path``), against 170 ps planned.
-Every register group is gated, the gated branches are three to four levels
-deep behind their gates, and the free registers are delayed to match them.
-The view written from the lane's global route had given 282 to 337 ps, and
-the top of run top-9 was balanced to that figure. The SRAM clocks came out level with the
-registers, not ahead of them, and hold buffers protect the SRAM inputs.
+each clock gate moved to the middle of its registers first. In the routed lane
+of run lane-11 its registers lie 175 to 241 ps beyond the lane's clock pin at
+SS on the flow's extraction, and its view gives 212.7 ps
+(``max_clock_tree_path``), against 170 ps planned. Every register group is
+gated, the gated branches are three to four levels deep behind their gates,
+and the free registers are delayed to match them. The SRAM clocks come out
+level with the registers, not ahead of them, and hold buffers protect the
+SRAM inputs.
 
 At the top the lanes come off the tree builder. A trunk of BUFx24 buffers
 runs east along the top of the strip, one under each lane's clock pin, and a
-BUFx8 tap drives the pin. A stage of the trunk takes about 60 ps at SS, so
-lane 7's pin sees the clock about 520 ps after the port, against 370 ps
-planned. The top's register tree hangs on the trunk where it passes over the
-registers' root, and delay buffers ahead of the nearer lanes' pins, of the
-register tree and of ``ctrl_clk``'s root bring every group of registers level
-with lane 7's (``flow/rrx_top/cts.tcl``). With the top placed on the lane's
-view from global route, the groups' mean arrivals lay within 25 ps of one
-another at about 860 ps. On the routed lane's view the lanes' registers sit
-117 ps earlier, about 740 ps, so the top's clock stage has to run again on
-that view.
+BUFx8 tap drives the pin. Each lane's reset register takes its clock from
+that lane's tap. The top's register tree hangs on the trunk where it passes
+over the registers' root, and delay buffers ahead of the nearer lanes' pins,
+of the lane reset registers, of the register tree and of ``ctrl_clk``'s root
+bring every group level with lane 7's registers (``flow/rrx_top/cts.tcl``).
+In run top-10 the balance, made on placement estimates with the clock wires
+on M6, put lane 7's pin 505.8 ps after the port and every group at 706 to
+731 ps.
 
-The window of 100 ps can be kept this way, but the insertion cap of 595 ps is
-missed by about 150 ps even with the routed lane's 220 ps, and the design
-carries that miss as an open item. A
-lower insertion needs a shallower lane tree (fewer gated levels) and a faster
-trunk (double-width M6 wires, which the estimate here does not model), and the
-long trees cost margin on paths between the levels through the 5% derate.
+The routed top does not keep that balance. On the flow's extraction the
+top's registers lie 440 to 640 ps after the port (mean 503 ps) and
+``ctrl_clk``'s at 574 ps: the routed clock wires are faster than the
+estimate, and by different amounts for the long trunk and for the delay
+chains, so the window of 100 ps is lost while the insertion falls under the
+595 ps cap for most sinks. The lanes' registers are measured by the
+project's flat clock check (``runs/signoff-2.rst``). A balance on the routed
+parasitics (moving delay buffers in the repair stage), or an estimate fitted
+to the routed clock, is the next step, and a faster trunk (double-width M6
+wires, not applied) would take the far lanes down further.
 
 Power grid and IR drop
 ----------------------

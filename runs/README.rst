@@ -42,6 +42,14 @@ top-7   placed          -160.3   -183.7   n/a  n/a      n/a 1,411.7    top-place
 top-8   placed          -1.6     -2.9     n/a  n/a      n/a 1,354.0    top-placement.rst
 top-9   clock tree      -261.5   -1,155   -33  n/a      n/a 1,524.2    top-route.rst
 top-9   global route    n/a      n/a      n/a  3,589    n/a n/a        top-route.rst
+t1      global route    -478.9   -11,478  n/a  0        n/a n/a        top-route.rst
+t2      global route    -402.1   -10,908  n/a  0        n/a n/a        top-route.rst
+t4      clock tree      -157.1   -2,594   -54  n/a      n/a 1,553.8    top-route.rst
+t9      placed          -322.0   n/a      n/a  n/a      n/a n/a        top-route.rst
+t10     placed          +1.6     0.0      n/a  n/a      n/a n/a        top-route.rst
+top-10  placed          +1.6     0.0      n/a  n/a      n/a 1,378.5    top-route.rst
+top-10  clock tree      +1.1     0.0      -38  n/a      n/a 1,554.9    top-route.rst
+top-10  global route    -165.0   -3,224   -84  0        n/a 1,609.2    top-route.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 WNS and TNS of runs that stopped before placement finished are the figures

@@ -123,3 +123,40 @@ the fences diverged (t8). With the control block just west of the issue block
 (t10) the scheduler sits in the middle and the path meets timing at
 placement. The control clock still enters at the southwest corner and runs
 about 300 um to the block.
+
+Run top-10
+==========
+
+Top-10 builds the top from synthesis with t10's settings on the views of
+the routed lane of run lane-11 (registers 212.7 ps beyond the lane's pin at
+SS). Its stages ran from the flow's scripts by direct commands, as lane-11's
+last stages did.
+
+Clock
+-----
+
+Lane 7's pin sees the clock 505.8 ps after the port at SS, and the balance
+puts every group of registers at 718.5 ps on placement estimates: the lanes'
+pins at 706 to 731 ps plus the lane's 212.7 ps, each lane's reset register
+at 707 to 729 ps from its lane's tap, the top's register tree at 708 ps and
+``ctrl_clk``'s registers at 728 ps. On global-route parasitics the top's
+registers spread to 733 to 837 ps (mean 782 ps), the latest being lane 7's
+reset register at the far end of the trunk.
+
+Global route
+------------
+
+No overflow (M2 16%, M4 24%, M6 7%). Before repair the setup WNS on
+global-route parasitics was -183 ps on the window command into the far
+lanes (207 endpoints); after repair, legalisation and the incremental
+route it is -165 ps (queue entries to the lanes' literal, negate and
+absolute inputs), TNS -3,224 ps. Hold is -84 ps at FF at the lanes'
+``rslt_`` inputs. Those nets run straight from the top's pins to the lanes
+and carry no cell: at FF the lanes' registers lie about 60 ps after the
+top's mean, since the trunk's delay is mostly wire and the delay buffers'
+mostly cell, and the two scale apart between the corners. The fix belongs
+in the lane, as a negative minimum budget on ``rslt_``.
+
+Legalisation after the repair failed in trial t12 on 208 buffers that the
+repair had put over the lanes inside the fences' span. They now join the
+fence below them first (``adopt_fence_cells``) and may move down 200 um.
