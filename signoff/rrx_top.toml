@@ -35,6 +35,14 @@ from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "asynchronous reset pins; shift holds them inactive"
 
+# CONTROL PORT
+# Only bits 0, 2 and 14 of CTRL and bit 14 of STATUS are writable, so the
+# other write data bits, and the strobes of bytes 2 and 3, reach no register.
+[[allow]]
+what = "unread_input"
+names = ["ctl_wdata[1]", "ctl_wdata[3]", "ctl_wdata[4]", "ctl_wdata[5]", "ctl_wdata[6]", "ctl_wdata[7]", "ctl_wdata[8]", "ctl_wdata[9]", "ctl_wdata[10]", "ctl_wdata[11]", "ctl_wdata[12]", "ctl_wdata[13]", "ctl_wdata[15]", "ctl_wdata[16]", "ctl_wdata[17]", "ctl_wdata[18]", "ctl_wdata[19]", "ctl_wdata[20]", "ctl_wdata[21]", "ctl_wdata[22]", "ctl_wdata[23]", "ctl_wdata[24]", "ctl_wdata[25]", "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]", "ctl_wstrb[2]", "ctl_wstrb[3]"]
+reason = "write data bits and byte strobes with no writable register bit behind them; every other bit is read-only"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
