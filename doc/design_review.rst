@@ -114,9 +114,11 @@ Findings of the review
        commands run on M6. M7 carries only drops.
      - the top's clock stage (``flow/rrx_top/cts.tcl``) builds the trunk
        east along the strip; which layers its wires take is left to the
-       router (M4 to M7), and the double-width rule was not applied. The
-       trunk reaches lane 7 about 520 ps after the port
-       (``doc/plan.rst``, Clock trees as built)
+       router (M4 to M7), and the double-width rule was not applied. On
+       placement estimates the trunk reaches lane 7 506 ps after the port
+       (run top-10); routed, lane 7's registers see the clock at about
+       1,090 ps (``runs/signoff-2.rst``), so the trunk has to be held to M6
+       and M7
    * - 11
      - At 1.3 to 1.5 W/mm2 over the lanes, point-source bumps give about 2.2
        to 2.5% of drop in the top against a 2.0% share.
@@ -126,7 +128,9 @@ Findings of the review
      - the sign-off IR check of ``rrx_lane``: 0.64% on VDD and 0.68% on VSS
        in run signoff-1, worst at a channel row end 3.8 um from a strap; with
        the straps moved against the row ends (run lane-11) it passes within
-       0.5% (run signoff-2). The top's check: see ``runs/signoff-2.rst``
+       0.5% (run signoff-2). The top's check with the bumps as sources
+       (run signoff-2) reads 4.23% on VDD and 8.48% on VSS against 2.5%, a
+       miss listed in ``signoff/pending``
    * - 12
      - With the lane clock pin where the two inner macros meet, the clock ran
        84 um north to its first buffer and back down the channels to the
@@ -207,7 +211,9 @@ Findings of the review
      - The core synchronizer sits in the middle of the strip, and each lane
        takes the reset through one register stage under it, with a 300 ps
        budget into the lane.
-     - bench run ``core_reset`` and the top's sign-off timing (planned)
+     - bench run ``core_reset``; the top's sign-off timing (run signoff-2)
+       meets the lanes' 300 ps reset budget, with each lane's reset register
+       kept apart in synthesis and clocked from its lane's tap
    * - 22
      - Synchronizers that asserted on the clock left the ready outputs high
        for two cycles after the reset pin fell.
@@ -229,15 +235,18 @@ Findings of the review
      - minor
      - Every ``core_clk`` sink lies in one 100 ps window that ends at 540 ps,
        which keeps 55 ps.
-     - the project's insertion and skew check on the frozen and the ECO
-       builds (planned)
+     - the project's insertion and skew check (``make clock-check``, run
+       signoff-2): core_clk sinks at 525 to 1,095 ps, so the window and the
+       cap are both missed and listed in ``signoff/pending``; the ECO build
+       is not made yet
    * - 25
      - OpenSTA passes no edge through an ICG whose test enable is held at 1,
        so a flow that fixes ``scan_en`` leaves the gated registers untimed.
      - minor
      - The flow's constraints leave ``scan_en`` free, and the sign-off modes
        hold it by case analysis.
-     - sign-off timing in ``func`` and ``shift`` (planned)
+     - sign-off timing in ``func`` and ``shift`` at both levels (run
+       signoff-2); shift met setup at every corner at the top
 
 Further cases
 -------------

@@ -16,38 +16,41 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 
 ## Status
 
-The design is **not signed off**. The lane (`rrx_lane`) is routed with no
-router marker, has its GDS and its views, and has been through one whole
-sign-off run: 22 checks pass, and its misses (setup -22 ps, hold -11 ps, slew,
-IR drop 0.68% against 0.5%, no recorded figures yet) stand in
-`signoff/pending` (`runs/signoff-1.rst`). The top (`rrx_top`) is placed on the
-lane's views and has its clock trunk, but its global route overflows in the
-middle of the strip (3,589 GCells over by one to six tracks), and its detailed
-routing had not finished when this state was recorded. The top therefore has
-no GDS and no sign-off run yet (`runs/top-route.rst`). The routed-database
-repair stage is written but has not run to a result.
+The design is **not signed off**. Both levels are routed, streamed to GDS
+and through a whole sign-off run each (`runs/signoff-2.rst`); every miss
+stands in `signoff/pending` with its figure and cause. The lane (run
+lane-11) passes 24 checks, among them LVS, DRC, the drop within its 0.5%
+and power; setup (-48 ps), hold (-17 ps at FF) and slew stay open, since its
+repair stage on the routed database stopped on a router error (DRT-1231) and
+is skipped with that reason. The top (run top-10) has a clean global route
+after its strip grew to 30 um and its control block moved beside the issue
+block; its figures are in the table. The lanes' and the top's stages of
+these runs ran from the flow's scripts by direct commands, not through one
+`make signoff` (`runs/signoff-2.rst` says why).
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane setup -22.3 ps on 13 endpoints (sign-off) | signoff-1 |
-| hold at SS and FF | lane hold -11.0 ps at FF on 68 endpoints (sign-off) | signoff-1 |
+| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane setup -48.3 ps on 13 endpoints; top -165.5 ps on 102 (error stop from lane 7); flat across the levels -407 ps | signoff-2 |
+| hold at SS and FF | lane -16.7 ps at FF on 105 endpoints; top -280 ps at the lanes' `rslt_` inputs | signoff-2 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
-| about 215,000 cells, 32 SRAMs | 219,922 cells at the first synthesis (8 x 26,355 + 9,082); the frozen lane has 26,314; 32 SRAMs | synthesis |
-| lane utilization 48% | 46.11% routed (fill left out) | lane-10 |
-| top channels 12 um at most | 5 um | top-9 |
-| SLVT at most 35% of cells per level | lane 0.11% routed; top 2.0% after its clock tree | lane-10, top-9 |
-| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | lane 159 to 220 ps from its pin; the top's groups within 25 ps of one another at about 860 ps on the lane's earlier view; the 595 ps cap is missed. The project's flat check has not run | lane-10, top-9 |
-| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.64% VDD, 0.68% VSS; top not run | signoff-1 |
-| DRC, LVS, antennas | lane: DRC and LVS pass, no antenna rules in the kit; top not run | signoff-1 |
-| power | lane 36.2 mW on the workload | signoff-1 |
+| about 215,000 cells, 32 SRAMs | 219,922 cells at the first synthesis (8 x 26,355 + 9,082); 32 SRAMs | synthesis |
+| lane utilization 48% | 46.26% routed (fill left out) | lane-11 |
+| top channels 12 um at most | 5 um | top-10 |
+| SLVT at most 35% of cells per level | lane 0.23%, top 5.59% | lane-11, top-10 |
+| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 525 to 1,095 ps across the hierarchy (the routed trunk is far slower than its balance assumed); ctrl_clk about 670 ps, within its window | signoff-2 |
+| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane within 0.5%; top VDD 4.23%, VSS 8.48% | signoff-2 |
+| DRC, LVS, antennas | lane: DRC and LVS pass; top: 5 shorts at the router's 19 last markers; no antenna rules in the kit | signoff-2 |
+| power | lane 36.2 mW on the workload | signoff-2 |
+
+![Routed top, run top-10: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip with the control block just west of the issue block](doc/top_routed.png)
 
 The lane's clock tree and the top's trunk are described in `doc/plan.rst`
 (Clock trees as built). The benches cover 100% of the RTL's lines and branches
 at both levels, and coverage runs in CI. ALU latencies from 2 to 7 are all
 tested (`make test-latency`, 72 runs of the top's bench and 12 of the lane's).
 
-![Routed lane, run lane-10: SRAMs grey along the south, flip-flops blue, logic green, buffers yellow, clock gates red](doc/lane_routed.png)
+![Routed lane, run lane-11: SRAMs grey along the south, flip-flops blue, logic green, buffers yellow, clock gates red](doc/lane_routed.png)
 
 ![Lane congestion after global route, run lane-10: GCell usage under 50% pale, 50 to 70% blue, 70 to 85% yellow, 85 to 100% orange (the SRAMs read as full); no overflow](doc/lane_congestion.png)
 
