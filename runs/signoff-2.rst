@@ -53,7 +53,7 @@ Top results
 -----------
 
 The top of run top-10 (``runs/top-route.rst``) went through a whole
-``signoff run signoff/rrx_top.toml --record`` on the lane-11 views
+``signoff run signoff/rrx_top.toml --record`` (eight jobs) on the lane-11 views
 (``[[macro]]`` rrx_lane: its abstract LEF and Liberty, and its GDS). Its
 detailed routing ended with 19 markers after the four iterations that the
 top's setup allows (6,840, 1,713, 1,571, 102, 19; 54 minutes on eight
@@ -80,6 +80,15 @@ slack      fail    setup -165.5 ps at SS on 102 endpoints (the error stop from l
 electrical fail    slew: 18 pins at SS, worst 400 ps; 4,168 ports meet a lane pin
                    with no buffer between (the operand and result nets)
 ir         fail    VDD 4.23% and VSS 8.48% against 2.5%, bumps as sources
+clocks     fail    port skew 283 ps at SS: lane 7's reset register, the last flop
+                   of chain 1, at 898 ps against a mean of 615 ps
+routing    fail    19 markers and 8 shorts, 16 of them in one spot of the strip
+                   (x 482 um, y 22 um)
+sdc ...    pass    sdc, constrained, exceptions
+drc        running the kit deck on 433 windows was 137 windows in after 55
+                   minutes when this record was written; the run, and with it
+                   the ``record`` check and the top's rows of
+                   ``runs/signoff.csv``, had not finished
 ========== ======= ===============================================================
 
 The common cause of the timing misses is the top's clock. Its balance was
