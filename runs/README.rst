@@ -51,7 +51,7 @@ top-10  placed          +1.6     0.0      n/a  n/a      n/a 1,378.5    top-route
 top-10  clock tree      +1.1     0.0      -38  n/a      n/a 1,554.9    top-route.rst
 top-10  global route    -165.0   -3,224   -84  0        n/a 1,609.2    top-route.rst
 top-10  detailed route  +16.0    0.0      -76  0        19  1,609.2    top-route.rst
-top-10  sign-off        -165.5   n/a      -280 0        19  n/a        signoff-2.rst
+top-10  sign-off        -165.5   n/a      -271 0        19  n/a        signoff-2.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 WNS and TNS of runs that stopped before placement finished are the figures
