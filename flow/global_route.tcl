@@ -33,10 +33,11 @@ keep_through_nets
 # Repair moves few cells here, so the routes are mended incrementally.
 global_route -start_incremental
 
-# CLOCK BALANCE ON THE ROUTES
-# A level whose own tree work balanced delays on estimated wires measures
-# them again on the global routes and evens them out before the repair; its
-# new cells are routed with the repair's.
+# LEVEL HOOK ON THE FIRST ROUTE
+# A level whose own tree script defines clock_tree_routed runs it here, once
+# every net has a global route and before the repair; any cell that it adds
+# is routed with the repair's. The top uses it to set how the routing
+# stage's last global route ends (flow/rrx_top/cts.tcl).
 if {[file exists flow/$design/cts.tcl]} {
   source flow/$design/cts.tcl
   if {[info procs clock_tree_routed] ne ""} {
