@@ -179,6 +179,8 @@ pictures: build/pic/rrx_lane_layout.png build/pic/rrx_top_layout.png build/pic/r
 # figures to runs/signoff.csv, which is committed with the run's record.
 # The top's run takes twelve jobs: its DRC alone runs the deck on some 430
 # windows of 10 um, two to three minutes each.
+# Run it without -j: the own checks read both sign-off runs' outputs, and
+# make would otherwise start them beside those runs.
 .PHONY: signoff signoff-lane signoff-top own-signoff-checks pictures
 signoff: signoff-lane signoff-top own-signoff-checks
 
@@ -198,7 +200,7 @@ signoff/rrx_top.power.toml: build/rrx_top/3_floorplan.odb scripts/bump_sources.t
 own-signoff-checks: build/rrx_lane/final.odb build/rrx_top/final.odb
 	BLOCK=rrx_lane ODB=build/rrx_lane/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 	BLOCK=rrx_top ODB=build/rrx_top/final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) scan-flush xcheck own-checks
+	$(MAKE) -k scan-flush xcheck own-checks ir-spread
 
 # TESTS AND CI
 include tests/latency.mk tests/ci.mk tests/own_sims.mk tests/own_checks.mk tests/own_ir.mk

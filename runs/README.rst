@@ -78,6 +78,12 @@ top-14  clock tree      -15.2    -35.1    -28  n/a      n/a 1,548.3    top-route
 top-14  global route    -149.4   -9,317   -38  0        n/a 1,606.9    top-route.rst
 top-14  detailed route  -70.0    -2,663   n/a  0        0   1,606.9    top-route.rst
 top-14  sign-off        -70.0    n/a      -136 0        0   n/a        signoff-4.rst
+lane-13 sign-off        -16.7    n/a      -17  0        0   4,135.8    signoff-5.rst
+top-15  placed          -3.3     -3.3     n/a  n/a      n/a 1,380.6    signoff-5.rst
+top-15  clock tree      -15.2    -35.1    -28  n/a      n/a 1,548.3    signoff-5.rst
+top-15  global route    -149.4   -9,317   -38  0        n/a 1,606.9    signoff-5.rst
+top-15  detailed route  -70.0    -2,663   n/a  0        0   1,606.9    signoff-5.rst
+top-15  sign-off        -70.0    n/a      -136 0        0   n/a        signoff-5.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 The detailed-route rows up to lane-11 and top-10 come from the flow's

@@ -430,3 +430,19 @@ that the balance uses, so each stage's wire is 7 to 24 ps slower than
 estimated, and lane 7's pin reads 622.9 ps against 520.5 ps. The lanes'
 pins lie at 533.3 to 622.9 ps and their reset registers at 835 to 942 ps.
 Sign-off of top-14 is in ``runs/signoff-4.rst``.
+
+Trial e1: the routed repair on top-14
+=====================================
+
+The top's repair stage (``flow/eco.tcl`` at commit ``0776746``) ran on
+top-14's routed database and SPEF with ``eco_skip`` unset and four router
+threads, on the lane views of lane-12. The repair found 41 slew violations
+(11 resized, 2 buffers) and 106 setup endpoints (142 resized; worst -48.9 ps
+after it, at ``scan_out[41]``), and of 1,173 hold endpoints it could pad
+only ten: the rest are the ``rslt_`` inputs of the lanes, wired straight
+from the top's ports, where no cell may go (RSZ-3017 for each). Detailed
+routing took 58 min 36 s and left 19 markers (14,097 after its first pass,
+then 3,824, 2,435, 402, 153, 65, 24, 19 and 19). The stage's own extraction
+then read setup -573.9 ps and hold -142.2 ps, which this trial did not
+trace. With markers left and that figure unexplained, the stage stays
+skipped in the top's setup.
