@@ -49,7 +49,11 @@ if {[file exists flow/$design/cts.tcl]} {
 # routed lane of run lane-10 missed the 320 ps slew limit on 22 pins, so the
 # limits are met here with a margin.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# A level's setup may hold back some of the timing repair's moves here.
+if {![info exists route_setup_repair_args]} {
+  set route_setup_repair_args {}
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$route_setup_repair_args
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 adopt_fence_cells
 detailed_placement {*}$placement_reach

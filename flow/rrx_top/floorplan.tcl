@@ -88,6 +88,11 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # POWER GRID
 # Strip rails on M1 and M2 with M5 straps, an M8 and M9 mesh over the whole
 # block, and via stacks from the mesh down to the lanes' M5 straps.
+# The M8 pairs start 0.8 um up the core, so that the eleventh pair's VDD
+# strap still fits under the core's north edge and crosses the lanes' strap
+# ends: at 2.0 um the last VDD strap stood 17.8 um short of them, and the
+# drop with the lanes' current spread along their straps was worst there
+# (VDD 3.25%, run top-14).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -96,7 +101,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 0.8
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -85,6 +85,13 @@ set place_density 0.4
 # than the platform's M2-weighted default.
 set signal_rc_layers {M4 M5 M6 M7}
 set setup_margin 0
+# The routing stage's timing repair removes no buffer: its first removal
+# on the incremental route crashed the router's net bookkeeping (signal 11
+# in GlobalRouter::removeNet from UnbufferMove, and GRT-0228 and GRT-0229
+# edge-usage underflows in the tries before), once the lanes' input slew
+# limits had the design repair put 1,115 buffers on 615 nets; without
+# removals the stage ends clean (runs/lane-views.rst).
+set route_setup_repair_args {-skip_buffer_removal}
 set balanced_inputs {}
 
 # CLOCK TREE
