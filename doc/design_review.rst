@@ -317,3 +317,17 @@ These cases were found by reading the plan after the review.
        reset. Err_Irq is 0 after a control reset and is not raised again by
        causes already set. A core reset keeps Err_Irq.
      - bench runs ``ctrl_reset`` and ``core_reset``
+   * - e
+     - The lane's timing views held their setup and hold checks for a sharp
+       input edge and set no slew limit on the lane's inputs. The top left
+       its broadcast nets unbuffered across the eight lanes, 2,056 lane pins
+       saw more than 320 ps and up to 1.75 ns, and the top's timing passed a
+       path that the flat timing missed by 504.8 ps (run top-15).
+     - serious
+     - Each view's checks are tables over the input edge, written at 0 to
+       320 ps, and every data input carries the cells' 320 ps limit, so the
+       top buffers those nets and its slew check counts the lanes' pins
+       (commit ``9345eed``).
+     - the project's flat timing against the top's sign-off timing (run
+       top-16: -101.0 ps against -81.0 ps at SS); a whole sign-off run on
+       the change is still to be made

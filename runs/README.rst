@@ -84,6 +84,12 @@ top-15  clock tree      -15.2    -35.1    -28  n/a      n/a 1,548.3    signoff-5
 top-15  global route    -149.4   -9,317   -38  0        n/a 1,606.9    signoff-5.rst
 top-15  detailed route  -70.0    -2,663   n/a  0        0   1,606.9    signoff-5.rst
 top-15  sign-off        -70.0    n/a      -136 0        0   n/a        signoff-5.rst
+top-16  placed          +3.7     0.0      n/a  n/a      n/a 1,489.9    lane-views.rst
+top-16  clock tree      -19.3    -50.8    -25  n/a      n/a 1,663.9    lane-views.rst
+top-16  global route    stopped  n/a      n/a  n/a      n/a n/a        lane-views.rst
+top-16  global route    -112.4   -1,361   -44  0        n/a 1,835.4    lane-views.rst
+top-16  detailed route  -81.0    -3,181   n/a  0        0   1,835.4    lane-views.rst
+top-16  sign-off        -81.0    n/a      -117 0        n/a n/a        lane-views.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 The detailed-route rows up to lane-11 and top-10 come from the flow's
@@ -101,4 +107,7 @@ before the RTL was written. Lane-6 was rebuilt twice from a clean build
 folder with ``make ci-lane-place``, in 6 min 44 s and 8 min 0 s on the
 shared machine, and top-8 once with ``make place-top`` (7 min 12 s with the
 lane's abstract and the tests); both gave the same figures each time.
-Synthesis cell counts per level are in ``synthesis.rst``.
+Synthesis cell counts per level are in ``synthesis.rst``. Run top-16's
+first global-route row is the stopped rebuild, its second try r5 on the
+same clock-stage database; its sign-off row is a partial run (slack,
+electrical, clocks, routing, LVS and IR; no DRC).

@@ -8,8 +8,11 @@ to the lane's timing views, and gives a change to the view stage (commit
 tried in one rebuild of the top. The rebuild stopped in global routing, on
 the router and not on the design, and both changes were taken back
 (commits ``8893ef0`` and ``7d52bad``) before the sign-off record of
-``runs/signoff-5.rst`` was made. They are the next changes to make once the
-routing stage can carry them.
+``runs/signoff-5.rst`` was made. Tries on the routing stage then found the
+router's fault, and with the top's timing repair kept from removing
+buffers, a trial rebuild (run top-16) routed clean. The three changes are
+back in the flow from commit ``9345eed``, after the record; no whole
+sign-off run has been made on them yet.
 
 The path
 --------
@@ -132,3 +135,41 @@ buffers), hold repair put in 12 buffers, both global routes ended without
 overflow (6.83% of all resources), and the stage's final report read setup
 -112.4 ps (TNS -1,361 ps) and hold -44.4 ps, against -149.4 ps (TNS -9,317
 ps) and -37.6 ps for top-14.
+
+Run top-16
+----------
+
+Run top-16 is that trial: the clock-stage database of the stopped rebuild
+(``c850dc9``), the routing stage of r5, detailed routing on four threads
+(the flow pins twelve, so a ``make`` build routes it anew), the repair
+stage skipped as in the flow, the finish stage and GDS, then ``signoff run
+--only slack,electrical,clocks,routing,lvs,ir`` on it (DRC was not run) and
+the project's flat timing on its parasitics and those of lane-13.
+
+Detailed routing took 2,084 s and ended with no marker (6,837, 1,688,
+1,314, then down to 2, 2 and 0).
+
+======================== ============================== ================================
+figure                   top-15 (sharp views, record)   top-16 (slew tables and limits)
+======================== ============================== ================================
+setup at SS, sign-off    -70.0 ps on 94 endpoints       -81.0 ps on 111 endpoints
+                                                        (``issue_queue`` entry to lane
+                                                        0's ``bcast_lit[62]``)
+setup at SS, flat        -504.8 ps                      -101.0 ps (lane 0's
+                                                        ``command_literal[62]``)
+setup at TT / FF, flat   -272.1 / -97.7 ps              +96.8 / +161.1 ps
+output setup at SS       -50.1 ps on 14                 -27.8 ps on 7
+hold SS / TT / FF        -80.6 / -118.1 / -135.9 ps     -55.8 / -96.6 / -116.5 ps
+hold SS / TT / FF, flat  -50.3 / -72.9 / -87.8 ps       -37.5 / -69.7 / -85.4 ps
+slew pins over 320 ps    27 at SS, no lane pin counted  19 at SS (worst 413.8 ps at lane
+                                                        0's ``bcast_rd_en[5]``), 3 at
+                                                        TT, 1 at FF
+port skew at SS          128.9 ps                       111.1 ps
+routing, LVS             pass                           pass
+======================== ============================== ================================
+
+The top's own timing and the flat timing now differ by 20 ps at SS, where
+they differed by 434.8 ps. The slew check counts the lanes' inputs, and
+its 19 misses at SS are broadcast inputs of lanes 0 and 7, at the two ends
+of the nets, which the routed wires load more than the global routes on
+which the repair met the limit.

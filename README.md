@@ -38,7 +38,13 @@ levels reads -504.8 ps. The lanes' timing views, written for a sharp input
 edge and with no slew limit on their inputs, let the top leave its
 broadcast nets unbuffered across the lanes (2,056 lane pins over 320 ps),
 which neither the top's timing nor its slew check sees
-(`runs/lane-views.rst`).
+(`runs/lane-views.rst`). From commit `9345eed` on, after the record, the
+views carry a table over the input edge and the cells' slew limit on every
+lane input, the top's M8 straps reach the lanes' strap ends, and the top's
+routing-stage timing repair removes no buffer (its removals broke the
+incremental router once the top buffered those nets). Their trial rebuild,
+run top-16, routed clean and reads setup -81.0 ps in the top's sign-off and
+-101.0 ps flat; it has had no whole sign-off run.
 
 The figures below come from runs lane-13 and top-15 (commit `8893ef0`), on
 the frozen RTL.
