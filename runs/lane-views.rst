@@ -64,7 +64,7 @@ The uniform step follows from the lane's port buffers, the first cell
 behind every input.
 
 The view change (taken back)
----------------------------
+----------------------------
 
 ``flow/abstract.tcl`` now writes each corner's view at input edges of 0, 40,
 80, 160 and 320 ps in one session, checks that the five files differ only in
@@ -121,8 +121,9 @@ r3      as r2, the timing repair on placement            signal 11 in
         parasitics                                       ``GlobalRouter::removeNet``,
                                                          from ``UnbufferMove``
 r4      the stage as it was, with the timing repair's    clean, 692 s
-        buffer removal left out (``-skip_buffer_removal``
-        on its setup and hold calls)
+        buffer removal left out
+        (``-skip_buffer_removal`` on its setup and hold
+        calls)
 r5      as r4 on the setup repair only, through the      clean, 816 s, the figures of r4
         top's setup (``route_setup_repair_args``)
 ======= ================================================ ==============================
@@ -165,11 +166,18 @@ slew pins over 320 ps    27 at SS, no lane pin counted  19 at SS (worst 413.8 ps
                                                         0's ``bcast_rd_en[5]``), 3 at
                                                         TT, 1 at FF
 port skew at SS          128.9 ps                       111.1 ps
+static drop, sign-off    VDD 5.77%, VSS 8.92%           VDD 0.63%, VSS 0.76%
+drop, ``ir-spread``      VDD 3.25%, VSS 2.28%           VDD 1.83%, VSS 2.09%
 routing, LVS             pass                           pass
 ======================== ============================== ================================
 
 The top's own timing and the flat timing now differ by 20 ps at SS, where
-they differed by 434.8 ps. The slew check counts the lanes' inputs, and
+they differed by 434.8 ps. Both drop figures are now within the top's
+2.5%: with its current spread along the straps the worst VDD point moved
+from the north end of lane 0's straps to their south end (y = 32.3 um), and
+the worst VSS point stayed on lane 0's straps. Why the sign-off check's own
+figure, taken at each lane's own node, fell from 5.77% and 8.92% to 0.63%
+and 0.76% with the straps' ends reached was not traced. The slew check counts the lanes' inputs, and
 its 19 misses at SS are broadcast inputs of lanes 0 and 7, at the two ends
 of the nets, which the routed wires load more than the global routes on
 which the repair met the limit.

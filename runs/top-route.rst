@@ -297,7 +297,7 @@ has not run on a top built with them, and the drop through stacks of at most
 36 cuts each is not measured.
 
 Top-12: a build of commit ``84e59ee`` (stopped)
-==============================================
+===============================================
 
 Top-12 was started with ``make`` from commit ``84e59ee`` (lane views read
 from the SPEF, the grid of trial p1) on lane-12's routed database. The lane's
