@@ -143,12 +143,25 @@ Run top-16
 Run top-16 is that trial: the clock-stage database of the stopped rebuild
 (``c850dc9``), the routing stage of r5, detailed routing on four threads
 (the flow pins twelve, so a ``make`` build routes it anew), the repair
-stage skipped as in the flow, the finish stage and GDS, then ``signoff run
---only slack,electrical,clocks,routing,lvs,ir`` on it (DRC was not run) and
-the project's flat timing on its parasitics and those of lane-13.
+stage skipped as in the flow, the finish stage and GDS, then a partial
+``signoff run --only slack,electrical,clocks,routing,lvs,ir``, the
+project's flat timing on its parasitics and those of lane-13, a whole
+``signoff run --record`` on twelve jobs (signoff 1.6d, the locked limits
+beside the build, lane-13's sign-off output as the lane's) and the
+project's clock check and ``make ir-spread`` on that run's outputs.
 
 Detailed routing took 2,084 s and ended with no marker (6,837, 1,688,
-1,314, then down to 2, 2 and 0).
+1,314, then down to 2, 2 and 0). The whole sign-off run reads::
+
+   SIGNOFF OPEN rrx_top (not signed off): 24 passed; open: ir, slack,
+   clocks, electrical, levels; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+Each of its misses matched a row of the pending list of the record, and
+DRC (433 windows, 3,466 s), LVS and routing passed with the new M8 straps.
+The clock check reads core_clk 642.6 to 945.2 ps (window 302.6 ps) and
+ctrl_clk up to 784.6 ps, against 659.8 to 961.3 ps and 779.5 ps for
+top-15.
 
 ======================== ============================== ================================
 figure                   top-15 (sharp views, record)   top-16 (slew tables and limits)
@@ -166,18 +179,22 @@ slew pins over 320 ps    27 at SS, no lane pin counted  19 at SS (worst 413.8 ps
                                                         0's ``bcast_rd_en[5]``), 3 at
                                                         TT, 1 at FF
 port skew at SS          128.9 ps                       111.1 ps
-static drop, sign-off    VDD 5.77%, VSS 8.92%           VDD 0.63%, VSS 0.76%
+static drop, sign-off    VDD 5.77%, VSS 8.92%           VDD 6.85%, VSS 9.28%
 drop, ``ir-spread``      VDD 3.25%, VSS 2.28%           VDD 1.83%, VSS 2.09%
 routing, LVS             pass                           pass
 ======================== ============================== ================================
 
 The top's own timing and the flat timing now differ by 20 ps at SS, where
-they differed by 434.8 ps. Both drop figures are now within the top's
-2.5%: with its current spread along the straps the worst VDD point moved
-from the north end of lane 0's straps to their south end (y = 32.3 um), and
-the worst VSS point stayed on lane 0's straps. Why the sign-off check's own
-figure, taken at each lane's own node, fell from 5.77% and 8.92% to 0.63%
-and 0.76% with the straps' ends reached was not traced. The slew check counts the lanes' inputs, and
+they differed by 434.8 ps. With the lanes' current spread along their
+straps (``make ir-spread``), both rails are now within the top's 2.5%: the
+worst VDD point moved from the north end of lane 0's straps, which the new
+M8 strap reaches, to their south end (y = 32.3 um), and the worst VSS point
+stayed on lane 0's straps. The sign-off check's own figure, taken at each
+lane's own node, rose to 6.85% and 9.28%, so its pending row stays. A first
+partial run (``--only`` without the power check) had read 0.63% and 0.76%:
+it gave every lane a power of 0.0 W (5.65 mW in all against 295 mW), so
+that figure is void; the drop figures in this table come from the whole
+run. The slew check counts the lanes' inputs, and
 its 19 misses at SS are broadcast inputs of lanes 0 and 7, at the two ends
 of the nets, which the routed wires load more than the global routes on
 which the repair met the limit.

@@ -44,7 +44,10 @@ lane input, the top's M8 straps reach the lanes' strap ends, and the top's
 routing-stage timing repair removes no buffer (its removals broke the
 incremental router once the top buffered those nets). Their trial rebuild,
 run top-16, routed clean and reads setup -81.0 ps in the top's sign-off and
--101.0 ps flat; it has had no whole sign-off run.
+-101.0 ps flat, and its drop with the lanes' current spread along their
+straps is within 2.5% on both rails (1.83% and 2.09%). A whole sign-off run
+on its trial build reads OPEN with the misses of the record; `make signoff`
+has not yet been run on these commits.
 
 The figures below come from runs lane-13 and top-15 (commit `8893ef0`), on
 the frozen RTL.
