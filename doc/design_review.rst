@@ -329,5 +329,6 @@ These cases were found by reading the plan after the review.
        top buffers those nets and its slew check counts the lanes' pins
        (commit ``9345eed``).
      - the project's flat timing against the top's sign-off timing (run
-       top-16: -101.0 ps against -81.0 ps at SS); a whole sign-off run on
-       the change is still to be made
+       top-16: -101.0 ps against -81.0 ps at SS) and the slew check at the
+       lanes' pins, in run top-16's whole sign-off run; ``make signoff`` on
+       the change is still to be run
