@@ -158,9 +158,8 @@ set route_iterations 8
 set max_displacement {30 200}
 
 # ECO
-# The same stage stopped on DRT-1231 on the lane (run lane-11), which is not
-# understood yet, so the top goes on as routed until it is.
-set eco_skip "the stage's detailed routing stopped on DRT-1231 on the lane (run lane-11)"
+# The repair on the routed database runs as on the lane: a net whose pin
+# has no access point (DRT-1231) loses its wires and the router runs again.
 
 # Flat timing reads hold inside a block a few picoseconds worse than the
 # block alone, so the routed block keeps a margin.
