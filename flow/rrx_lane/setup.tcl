@@ -55,6 +55,10 @@ set strip_registers {command_* phase*}
 
 # PLACEMENT
 set place_density 0.62
+# Registers behind the register clock gates stay north of the banks and the
+# channel mouths (flow/global_place.tcl).
+set lift_gated_registers 1
+set lift_gated_registers_above 5.0
 set setup_margin 0
 
 # The input register's load enable reaches 359 flops from a port, with a
