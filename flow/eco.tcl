@@ -111,7 +111,11 @@ set_routing_layers -signal M2-$max_route_layer -clock $clock_route_layers
 set_global_routing_layer_adjustment M2-$max_route_layer $route_adjustment
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Changed nets are timed on placement estimates until they are routed, and
+# the routed nets came out up to 22 ps slower on the lane's worst paths
+# (run lane-16: +5.7 ps estimated, -16.1 ps extracted), so setup is
+# repaired with that much margin.
+repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 fix_hold_at_endpoints $eco_hold_margin
 
