@@ -65,7 +65,8 @@ place-top: build/rrx_top/5_place.odb
 # The top reads the lane's abstract, so a new abstract reruns the top.
 build/rrx_top/2_scan.stamp: build/rrx_lane/abstract.lef
 build/rrx_top/2_scan.stamp: private BLOCK_VIEWS = build/rrx_lane/abstract.lef \
-	build/rrx_lane/abstract_slow.lib build/rrx_lane/abstract_fast.lib build/rrx_lane/abstract_typical.lib
+	build/rrx_lane/abstract_slow.lib build/rrx_lane/abstract_fast.lib build/rrx_lane/abstract_typical.lib \
+	build/rrx_lane/abstract_clock.txt
 
 check-top-floorplan: build/rrx_top/5_place.odb
 	BLOCK=rrx_top ODB=$< $(OPENROAD) scripts/check_floorplan.tcl

@@ -101,6 +101,13 @@ puts -nonewline $file $merged
 close $file
 puts "view: [llength $kinds] checks over input slews of $view_slews ps, limit $view_slew_limit ps on [llength $data_inputs] inputs"
 
+# CLOCK MEAN
+# The lane's port budgets count from its registers' mean clock arrival, so
+# the top brings its own registers to that time beyond each lane's pin. The
+# view gives only the earliest and the latest register.
 if {$corner eq "slow"} {
+  set file [open $build/abstract_clock.txt w]
+  puts $file [format "core_clk mean %.1f ps" [mean_clock_arrival core_clk]]
+  close $file
   write_abstract_lef -bloat_occupied_layers $build/abstract.lef
 }

@@ -7,14 +7,20 @@
 # in the wire estimate moves all lanes alike. The trunk is routed on its own,
 # with the rest of the design held back, and the route is kept: the routing
 # stage freezes it as special wiring while the other nets are routed.
-# Each lane's registers lie the lane's insertion delay beyond its pin (the
-# max_clock_tree_path of its slow view). The top's register tree, each lane's
-# reset register and ctrl_clk's tree hang on the trunk through delay buffers
-# that bring them level with the lanes' registers.
+# Each lane's registers lie about the lane's mean clock arrival beyond its
+# pin (written beside its slow view), the latest of them the view's
+# max_clock_tree_path. The top's register tree, each lane's reset register
+# and ctrl_clk's tree hang on the trunk through delay buffers that bring
+# them level with the lanes' mean.
 set view [open [dict get $block_libs slow]]
 regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $view] -> lane_latency
 close $view
-utl::info FLW 60 "lane insertion delay [format %.1f $lane_latency] ps"
+set file [open [file join [file dirname [dict get $block_libs slow]] abstract_clock.txt]]
+if {![regexp {^core_clk mean ([0-9.]+) ps} [read $file] -> lane_mean]} {
+  utl::error FLW 75 "no mean clock arrival in the lane's abstract_clock.txt"
+}
+close $file
+utl::info FLW 60 "lane insertion delay [format %.1f $lane_latency] ps, registers' mean [format %.1f $lane_mean] ps"
 
 proc lane_clock_pins {} {
   set pins {}
@@ -792,7 +798,7 @@ proc pin_arrival {pin} {
 
 proc clock_tree_after {} {
   global clock_trunk_buffer clock_head_buffer clock_trunk_rows clock_trunk_nets clock_trunk_cells clock_trunk_segment
-  global clock_trunk_taps clock_trunk_planned lane_latency platform_dir build
+  global clock_trunk_taps clock_trunk_planned lane_mean platform_dir build
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_trunk_nets {}
@@ -909,8 +915,10 @@ proc clock_tree_after {} {
   }
 
   # TOP REGISTERS
-  set goal [expr {$mean + $lane_latency}]
-  utl::info FLW 70 "lane registers at [format %.1f $goal] ps"
+  # The top's registers go to the lane registers' mean, to which the lane's
+  # port budgets count.
+  set goal [expr {$mean + $lane_mean}]
+  utl::info FLW 70 "lane registers' mean at [format %.1f $goal] ps"
   estimate_parasitics -placement
   utl::info FLW 71 "lane pins on placement estimates at [join [lmap pin $lanes {format %.1f [pin_arrival [sta_pin $pin]]}] {, }] ps"
   clock_tree_annotate
