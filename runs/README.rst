@@ -101,6 +101,14 @@ lane-14 sign-off        -8.8     n/a      +8.3 0        0   4,060.7    lane-cloc
 lane-15 placed          -0.1     -0.1     n/a  n/a      n/a 3,690.3    README.rst
 lane-15 global route    -17.0    -2,159   +0.2 0        n/a 4,138.0    README.rst
 lane-15 routed repair   -8.8     -44.0    +8.3 n/a      0   4,140.7    README.rst
+lane-16 placed          -2.0     -2.0     n/a  n/a      n/a 3,688.7    lane-closure.rst
+lane-16 clock tree      -8.5     -8.5     +7.9 n/a      n/a 4,066.7    lane-closure.rst
+lane-16 global route    -3.9     -35.1    +6.5 0        n/a 4,086.4    lane-closure.rst
+lane-16 detailed route  -51.5    -130.3   -7.6 n/a      0   4,086.4    lane-closure.rst
+lane-16 routed repair   -16.1    -28.0    +5.9 n/a      0   4,094.0    lane-closure.rst
+lane-17 routed repair   -14.8    -14.8    +2.1 n/a      0   4,094.6    lane-closure.rst
+lane-18 routed repair   +24.8    0.0      +8.0 n/a      0   4,095.2    lane-closure.rst
+lane-18 sign-off        +24.8    n/a      +8.0 0        0   4,015.1    lane-closure.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
