@@ -213,4 +213,4 @@ own-signoff-checks: build/rrx_lane/final.odb build/rrx_top/final.odb
 	$(MAKE) -k scan-flush xcheck own-checks ir-spread
 
 # TESTS AND CI
-include tests/latency.mk tests/ci.mk tests/own_sims.mk tests/own_checks.mk tests/own_ir.mk tests/kit_update.mk
+include tests/latency.mk tests/ci.mk tests/own_sims.mk tests/own_checks.mk tests/own_ir.mk tests/kit_update.mk tests/kit_eco.mk

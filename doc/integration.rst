@@ -61,9 +61,29 @@ drop limit of 3% per rail is shared as 2.5% in the top and 0.5% in the lanes.
 Hand-off views
 --------------
 
-The hand-off for the frozen build and for the kit-update ECO build is: GDS,
-the netlists of both levels, the SDC of each mode, the pin order, LEF and
-Liberty abstracts of the top and of the lane, and SPEF. The lane's Liberty is
-written in one session per corner from an SDC without ``set_driving_cell``.
-The make targets that write these views come with the routed databases; until
-then only the placed databases exist.
+``make handoff`` collects the views of both levels for the frozen build and
+for the kit-update ECO build, in ``build/handoff/frozen/LEVEL`` and
+``build/handoff/eco/LEVEL``. Each folder holds a ``SHA256SUMS`` of its files.
+
+======================= ===================================== ========================================
+file                    content                               written by
+======================= ===================================== ========================================
+``LEVEL.gds``           layout with cells and lanes           the GDS step of the level's build
+``LEVEL.v``             netlist without fill and taps         ``flow/finish.tcl``
+``LEVEL.spef``          parasitics of the routed level        ``flow/finish.tcl`` (ECO: updated rules)
+``LEVEL.MODE.sdc``      constraints of ``func`` and ``shift`` the timer, from the committed SDC
+                                                              on the routed level and its SPEF
+``LEVEL.pins``          pin order by edge, with layer         ``flow/handoff.tcl``
+                        and centre
+``rrx_lane.lef``        the lane's abstract                   ``flow/abstract.tcl``
+``rrx_lane_CORNER.lib`` the lane's timing view at slow,       ``flow/abstract.tcl``, one session a
+                        fast and typical                      corner
+======================= ===================================== ========================================
+
+The committed SDC files count the port budgets from the registers' mean
+clock arrival through procedures of the sign-off command, so the hand-off
+SDC is the timer's own copy, with each budget tied to the register that
+stands at that mean (``-reference_pin``). The lane's Liberty is written in
+one session per corner from an SDC without ``set_driving_cell``. The top has
+no abstract of its own in the hand-off. ``handoff-frozen`` and
+``handoff-eco`` make one build each.

@@ -132,4 +132,5 @@ Open points
   gates. Counted, they would ban 1,880 lane and 121 top instances.
 * Whether the SLVT filler counts as a cell below x1. The R and L fillers of
   the same width would replace it.
-* The ECO flow and its sign-off configuration do not read these views yet.
+* The ECO build and its sign-off configurations read these views
+  (``kit-eco.rst``).

@@ -1,0 +1,418 @@
+source flow/common.tcl
+
+# The ECO build reads the updated views (flow/kit_update.tcl, named by
+# FLOW_TRIAL) and writes its own folder (FLOW_BUILD); the frozen build is
+# only read.
+if {![info exists kit_update] || $build eq "build/$design"} {
+  utl::error FLW 80 "the ECO needs FLOW_TRIAL=flow/kit_update.tcl and a FLOW_BUILD of its own"
+}
+set frozen build/$design
+file mkdir $build/reports
+
+# ROUNDS
+# The first round starts from the frozen database and its extraction with
+# the updated rules, each later one from the round before. The last round
+# writes 9_eco, which flow/finish.tcl reads.
+set round $::env(ECO_ROUND)
+set rounds $::env(ECO_ROUNDS)
+set start_db $frozen/final.odb
+set start_spef $build/start.spef
+if {$round > 1} {
+  set start_db $build/9_eco_[expr {$round - 1}].odb
+  set start_spef $build/9_eco_[expr {$round - 1}].spef
+}
+set stage [expr {$round == $rounds ? "9_eco" : "9_eco_$round"}]
+set prefix kit${round}
+
+set eco_threads $route_threads
+if {[info exists ::env(ECO_THREADS)]} {
+  set eco_threads $::env(ECO_THREADS)
+}
+
+# START DATABASE
+set ::clock_tree_built 1
+read_libraries [dict keys $corners]
+read_db $start_db
+read_constraints
+source $platform_dir/setRC.tcl
+if {[info exists signal_rc_layers]} {
+  set_wire_rc -signal -layers $signal_rc_layers
+}
+set_dont_use $dont_use_cells
+set_thread_count $eco_threads
+set block [ord::get_db_block]
+
+# Each corner reads the SPEF on its own, and the constraints are read again
+# after it, so that the port budgets count from the wired clock arrivals
+# (runs/lane-eco.rst).
+proc read_parasitics {spef} {
+  global corners
+  foreach corner [dict keys $corners] {
+    utl::teeStringBegin
+    read_spef -corner $corner $spef
+    set log [utl::teeStringEnd]
+    if {[regexp -line {^\[WARNING STA-\d+\].*not found.*$} $log line]} {
+      utl::error FLW 53 "parasitics do not match the database: $line"
+    }
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# Die, core, macros and pin shapes, which the ECO must leave as frozen.
+proc frozen_shapes {} {
+  set block [ord::get_db_block]
+  set shapes {}
+  foreach box [list [$block getDieArea] [$block getCoreArea]] {
+    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend shapes [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [$term getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set file [open $banned_cells_file]
+set banned {}
+foreach line [split [string trim [read $file]] \n] {
+  dict set banned [lindex $line 0] 1
+}
+close $file
+
+proc banned_instances {} {
+  global banned
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $banned [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# UPDATED PARASITICS
+# The start extracted with the updated rules; nets that the round
+# changes fall back to placement estimates with the updated layer RC.
+set frozen_shapes [frozen_shapes]
+
+# Fillers come out before the parasitics are read. Removed after them, they
+# left the estimator in a state that repair_design refused (EST-0104).
+remove_fillers
+estimate_parasitics -placement
+read_parasitics $start_spef
+report_stage ${stage}_start
+report_clock_tree ${stage}_start
+set banned_before [llength [banned_instances]]
+utl::info FLW 81 "round $round of $rounds: $banned_before instances of banned cells at the start"
+
+# NET SNAPSHOT
+# Nets whose pins change, or whose cells move or change master, lose their
+# wires before the detailed router runs again.
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [lsort [lmap term [$net getITerms] {
+    list [[$term getInst] getName] [[$term getMTerm] getName]
+  }]]
+}
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+keep_through_nets
+set_routing_layers -signal M2-$max_route_layer -clock $clock_route_layers
+set_global_routing_layer_adjustment M2-$max_route_layer $route_adjustment
+global_route -start_incremental -allow_congestion
+
+# BANNED CELLS
+# Allowed masters are those that the updated Liberty still holds.
+set masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![dict exists $banned $name] && [get_lib_cells -quiet */$name] ne ""} {
+      dict set masters $name $master
+    }
+  }
+}
+
+# An AOI or OAI gate becomes its AND-OR or OR-AND twin and an inverter. The
+# twin has the same input groups, each at least as wide, and the extra pin
+# of a widened group takes the net of that group's last pin (AOI311 becomes
+# AO331 with B1 to B3 on B).
+proc gate_twin {gate vt} {
+  global masters
+  regexp {^(AO|OA)I(\d+)x} $gate -> kind groups
+  set best {}
+  dict for {name master} $masters {
+    if {![regexp "^${kind}(\\d+)x\[^_\]+_ASAP7_75t_${vt}\$" $name -> widths]} continue
+    if {[string length $widths] != [string length $groups]} continue
+    set fits 1
+    foreach width [split $widths {}] need [split $groups {}] {
+      if {$width < $need} { set fits 0 }
+    }
+    if {!$fits} continue
+    set cost [list [tcl::mathop::+ {*}[split $widths {}]] [expr {[$master getWidth]}]]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0] ||
+        ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+      set best [list $cost $master]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# A banned instance gives way to a new one of the same name, and the
+# inverter of a split gate goes beside it. Both are made anew rather than
+# swapped: swapMaster on a cell that the updated Liberty lacks crashes the
+# timer (signal 11 in equivCellsArcs).
+proc place_instance {master name x y orient connections} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set swapped 0
+set split 0
+foreach inst [banned_instances] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+    utl::error FLW 82 "banned cell $name has no Vt suffix"
+  }
+  set inst_name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set connections {}
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"} {
+      lappend connections [[$term getMTerm] getName] [$term getNet]
+    }
+  }
+
+  # SLVT below x1 takes the LVT cell of the same name, which has the same
+  # footprint and pins.
+  if {![regexp {^(AO|OA)I\d+x} $name]} {
+    set twin [regsub {_SL$} $name _L]
+    if {![dict exists $masters $twin]} {
+      utl::error FLW 83 "no allowed cell in place of $name"
+    }
+    odb::dbInst_destroy $inst
+    place_instance [dict get $masters $twin] $inst_name $x $y $orient $connections
+    incr swapped
+    continue
+  }
+
+  set twin_master [gate_twin $name $vt]
+  if {$twin_master eq ""} {
+    utl::error FLW 83 "no allowed cell in place of $name"
+  }
+  set group_pins {}
+  set output NULL
+  foreach {pin net} $connections {
+    if {$pin eq "Y"} {
+      set output $net
+    } else {
+      dict lappend group_pins [string index $pin 0] [list $pin $net]
+    }
+  }
+  set inner [odb::dbNet_create $block ${prefix}_twin_[incr split]]
+  set twin_connections [list Y $inner]
+  foreach mterm [$twin_master getMTerms] {
+    set pin [$mterm getName]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    set pins [lsort -index 0 [dict get $group_pins [string index $pin 0]]]
+    set index [string range $pin 1 end]
+    if {$index eq ""} {
+      set index 1
+    }
+    lappend twin_connections $pin [lindex $pins [expr {min($index, [llength $pins]) - 1}] 1]
+  }
+  odb::dbInst_destroy $inst
+  place_instance $twin_master $inst_name $x $y $orient $twin_connections
+  place_instance [dict get $masters INVx1_ASAP7_75t_$vt] ${prefix}_inverter_$split \
+    [expr {$x + [$twin_master getWidth]}] $y $orient [list A $inner Y $output]
+}
+utl::info FLW 84 "$swapped banned cells swapped for another Vt, $split replaced by a twin and an inverter"
+
+# REPAIR
+# Setup repair keeps every buffer, as in the routing stage: a removal during
+# the incremental route broke the router's net bookkeeping at the top.
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$route_setup_repair_args
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# HOLD AT THE ENDPOINTS
+# What the resizer leaves gets a hold cell straight in front of the
+# endpoint, where the setup slack at the slow corner leaves room for it
+# (runs/lane-eco.rst). Pins are read rather than path objects, which crash
+# the tool once the netlist has changed.
+set inserted 0
+set skipped {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set endpoints {}
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $eco_hold_margin} continue
+    lappend endpoints [get_full_name $pin] [get_property $pin slack_max]
+  }
+  set count 0
+  foreach {name setup} $endpoints {
+    if {$setup < 40} {
+      dict set skipped $name 1
+      continue
+    }
+    set cell ${prefix}_hold_[incr inserted]
+    if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+                  -buffer_name $cell -net_name ${cell}_net} message]} {
+      utl::warn FLW 55 "no hold cell at $name: $message"
+      dict set skipped $name 1
+      continue
+    }
+    incr count
+  }
+  if {!$count} break
+}
+utl::info FLW 54 "$inserted hold cells in front of endpoints, [dict size $skipped] endpoints left without one"
+
+# LEGALISATION
+# Cells that the ECO left alone are locked, so that only new and resized
+# cells move and the routes around the rest stay valid.
+adopt_fence_cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+  if {[lindex [dict get $places $name] 3] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement {*}$placement_reach
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set cleared {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set pins [lsort [lmap term [$net getITerms] {
+    list [[$term getInst] getName] [[$term getMTerm] getName]
+  }]]
+  set changed [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $moved [lindex $pin 0]]} { set changed 1 }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    lappend cleared $net
+  }
+}
+utl::info FLW 52 "[dict size $moved] cells moved, resized or added, wires of [llength $cleared] nets cleared"
+global_route -end_incremental -allow_congestion
+
+# NON-DEFAULT RULES
+# Nets that keep their wires lose their rule while the router runs, since
+# the router reads a kept wire against the rule's spacing where it was
+# tapered at a pin (runs/lane-eco.rst).
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+  dict set rules $net $rule
+  $net setNonDefaultRule NULL
+}
+
+# ROUTE
+# DRT-1231 (a pin without access point) can stop the router on a pin whose
+# net kept its wires; that net's wires are cleared and the router runs again.
+set report $build/reports/$stage.drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+    utl::error FLW 57 "detailed routing after the ECO failed: $message"
+  }
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  set net NULL
+  if {$inst ne "NULL"} {
+    set net [[$inst findITerm $term_name] getNet]
+  }
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    utl::error FLW 58 "DRT-1231 on $pin, whose net has no wires to clear"
+  }
+  utl::warn FLW 59 "DRT-1231 on $pin of net [$net getName]; its wires are cleared and the router runs again"
+  odb::dbWire_destroy [$net getWire]
+}
+dict for {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+
+# MARKERS
+if {![file exists $report]} {
+  utl::error FLW 61 "the router wrote no marker report"
+}
+set file [open $report]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$markers} {
+  utl::error FLW 51 "$markers router markers after the ECO (reports/$stage.drc.rpt)"
+}
+utl::info FLW 51 "no router markers after the ECO"
+
+# FROZEN SHAPES AND BANNED CELLS
+if {[frozen_shapes] ne $frozen_shapes} {
+  utl::error FLW 85 "the ECO moved the outline, a macro or a pin"
+}
+set banned_after [llength [banned_instances]]
+set file [open $build/reports/$stage.banned.txt w]
+puts $file "banned_before $banned_before"
+puts $file "swapped $swapped"
+puts $file "split $split"
+puts $file "banned_after $banned_after"
+close $file
+if {$banned_after} {
+  utl::error FLW 86 "$banned_after instances of banned cells are left"
+}
+
+global_connect
+write_stage $stage
+
+# EXTRACTED TIMING
+# Extraction drops the router's patches, so it comes after the database is
+# written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/$stage.spef
+read_parasitics $build/$stage.spef
+report_stage $stage
+utl::info FLW 60 [format "hold at the typical corner %.1f ps" [sta::worst_slack -corner typical -min]]
+report_clock_tree $stage

@@ -1,0 +1,18 @@
+# KIT UPDATE VIEWS
+# The ECO build reads the updated views that make kit-update writes, under
+# the kit's own file names: Liberty without the banned cells, cell LEFs
+# without their macros, and the layer RC script and extraction rules with
+# M2 to M7 capacitance raised 12%. The SRAM's views and the cell GDS are not
+# part of the update, so they stay where the kit has them.
+set kit_update build/kit_update
+set platform_dir $kit_update
+set lib_dir $kit_update/lib/NLDM
+set tech_lef $kit_update/lef/[file tail $tech_lef]
+set cell_lefs [lmap lef $cell_lefs { string cat $kit_update/lef/ [file tail $lef] }]
+set banned_cells_file $kit_update/banned_cells.txt
+
+# HARDENED BLOCKS
+# A level above the lane reads the lane's ECO build.
+set block_lefs [lmap view $block_lefs { regsub {^build/} $view build/eco/ }]
+set block_gds [lmap view $block_gds { regsub {^build/} $view build/eco/ }]
+set block_libs [dict map {corner view} $block_libs { regsub {^build/} $view build/eco/ }]

@@ -1,0 +1,107 @@
+# KIT UPDATE ECO
+# Each level's ECO build starts from its frozen routed database in
+# build/LEVEL, which it only reads, and is written to build/eco/LEVEL. The
+# flow's own finish and view scripts serve the ECO build unchanged: they run
+# with flow/kit_update.tcl as their setting file and build/eco/LEVEL as
+# their folder (FLOW_TRIAL and FLOW_BUILD of flow/common.tcl).
+.PHONY: eco-lane eco-top signoff-eco-lane signoff-eco-top handoff handoff-frozen handoff-eco
+
+ECO_THREADS ?= 4
+ECO_INPUTS = flow/kit_update.tcl flow/platform.tcl flow/common.tcl $(KIT_UPDATE)/banned_cells.txt
+
+eco_settings = BLOCK=$* FLOW_TRIAL=flow/kit_update.tcl FLOW_BUILD=build/eco/$* ECO_THREADS=$(ECO_THREADS) ECO_ROUNDS=2
+eco_run = start=$$(date +%s); $(eco_settings) $(1) > build/eco/$*/$(2).log 2>&1 || { tail -40 build/eco/$*/$(2).log; exit 1; }; \
+	echo "eco $* $(2): $$(( $$(date +%s) - start )) s"
+eco_query = $(shell echo 'source flow/platform.tcl; source flow/$(1)/setup.tcl; source flow/kit_update.tcl; puts "$(2)"' | tclsh)
+
+eco-lane: build/eco/rrx_lane/final.gds build/eco/rrx_lane/abstract.lef
+eco-top: build/eco/rrx_top/final.gds
+
+# STAGES
+# The frozen layout is extracted with the updated rules in a session of its
+# own, since extraction drops the router's patches from the database it
+# reads.
+build/eco/%/start.spef: build/%/final.odb $(KIT_UPDATE)/banned_cells.txt scripts/kit_margin.tcl
+	@mkdir -p $(@D)
+	BLOCK=$* RULES_NAME=start RULES=$(KIT_UPDATE)/rcx_patterns.rules REPORTS=build/eco/$* \
+		$(OPENROAD) scripts/kit_margin.tcl > build/eco/$*/start.log 2>&1 || { tail -20 build/eco/$*/start.log; exit 1; }
+
+# Two rounds: the first repairs on the frozen extraction and placement
+# estimates for what it changes, the second on the first one's extraction.
+build/eco/%/9_eco_1.odb: build/eco/%/start.spef flow/kit_eco.tcl flow/%/setup.tcl $(ECO_INPUTS)
+	$(call eco_run,ECO_ROUND=1 $(OPENROAD) flow/kit_eco.tcl,9_eco_1)
+
+build/eco/%/9_eco.odb: build/eco/%/9_eco_1.odb
+	$(call eco_run,ECO_ROUND=2 $(OPENROAD) flow/kit_eco.tcl,9_eco)
+
+build/eco/%/final.odb: build/eco/%/9_eco.odb flow/finish.tcl
+	$(call eco_run,$(OPENROAD) flow/finish.tcl,final)
+
+build/eco/%/abstract.lef: build/eco/%/final.odb flow/abstract.tcl
+	$(call eco_run,CORNER=slow $(OPENROAD) flow/abstract.tcl,abstract_slow)
+	$(call eco_run,CORNER=fast $(OPENROAD) flow/abstract.tcl,abstract_fast)
+	$(call eco_run,CORNER=typical $(OPENROAD) flow/abstract.tcl,abstract_typical)
+
+# The top's ECO reads the lane's ECO views and streams the lane's ECO GDS.
+build/eco/rrx_top/9_eco.odb: build/eco/rrx_lane/abstract.lef
+build/eco/rrx_top/final.gds: build/eco/rrx_lane/final.gds
+
+build/eco/%/final.gds: build/eco/%/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+		--output build/eco/$*/klayout.lyt --reference-dir build/eco/$* \
+		--lef-files $(call eco_query,$*,$$tech_lef $$cell_lefs $$sram_lef $$block_lefs)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/eco/$*/final.def \
+		-rd in_files="$(call eco_query,$*,$$cell_gds $$block_gds)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=build/eco/$*/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > build/eco/$*/gds.log 2>&1 || { tail -20 build/eco/$*/gds.log; exit 1; }
+
+# SIGN-OFF
+# make signoff takes the ECO builds after the frozen ones.
+signoff: signoff-eco-lane signoff-eco-top
+
+signoff-eco-lane: build/eco/rrx_lane/final.odb build/eco/rrx_lane/final.gds
+	signoff run signoff/rrx_lane_eco.toml -j 8 --record --out build/signoff/rrx_lane_eco
+
+signoff-eco-top: build/eco/rrx_top/final.odb build/eco/rrx_top/final.gds build/eco/rrx_lane/abstract.lef
+	signoff run signoff/rrx_top_eco.toml -j 12 --record --out build/signoff/rrx_top_eco
+
+# HAND-OFF
+# GDS, netlist, SPEF, the SDC of each mode, the pin order and, for the lane,
+# its LEF and Liberty views, for both levels of both builds. Each mode's SDC
+# is written by the timer from the committed constraints on the routed level
+# and its SPEF, so that it stands without the sign-off procedures that the
+# committed files source.
+HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+
+handoff: handoff-frozen handoff-eco
+handoff-frozen: $(HANDOFF)/frozen/rrx_lane/SHA256SUMS $(HANDOFF)/frozen/rrx_top/SHA256SUMS
+handoff-eco: $(HANDOFF)/eco/rrx_lane/SHA256SUMS $(HANDOFF)/eco/rrx_top/SHA256SUMS
+
+# $(1) level, $(2) its build folder, $(3) settings of the build
+define handoff_level
+	@rm -rf $(@D); mkdir -p $(@D)
+	cp $(2)/final.gds $(@D)/$(1).gds
+	cp $(2)/final.v $(@D)/$(1).v
+	cp $(2)/final.spef $(@D)/$(1).spef
+	$(if $(filter rrx_lane,$(1)),cp $(2)/abstract.lef $(@D)/$(1).lef)
+	$(if $(filter rrx_lane,$(1)),for corner in slow fast typical; do cp $(2)/abstract_$$corner.lib $(@D)/$(1)_$$corner.lib; done)
+	for mode in $(HANDOFF_MODES); do \
+		BLOCK=$(1) $(3) MODE=$$mode SDC_OUT=$(@D)/$(1).$$mode.sdc PIN_ORDER=$(@D)/$(1).pins \
+		$(OPENROAD) flow/handoff.tcl > $(2)/handoff_$$mode.log 2>&1 || { tail -20 $(2)/handoff_$$mode.log; exit 1; }; \
+	done
+	cd $(@D) && sha256sum $$(ls) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
+	@echo "hand-off $(@D): $$(wc -l < $@) files"
+endef
+
+$(HANDOFF)/frozen/rrx_lane/SHA256SUMS: build/rrx_lane/final.gds build/rrx_lane/abstract.lef flow/handoff.tcl
+	$(call handoff_level,rrx_lane,build/rrx_lane,)
+
+$(HANDOFF)/frozen/rrx_top/SHA256SUMS: build/rrx_top/final.gds flow/handoff.tcl
+	$(call handoff_level,rrx_top,build/rrx_top,)
+
+$(HANDOFF)/eco/rrx_lane/SHA256SUMS: build/eco/rrx_lane/final.gds build/eco/rrx_lane/abstract.lef flow/handoff.tcl
+	$(call handoff_level,rrx_lane,build/eco/rrx_lane,FLOW_TRIAL=flow/kit_update.tcl FLOW_BUILD=build/eco/rrx_lane)
+
+$(HANDOFF)/eco/rrx_top/SHA256SUMS: build/eco/rrx_top/final.gds flow/handoff.tcl
+	$(call handoff_level,rrx_top,build/eco/rrx_top,FLOW_TRIAL=flow/kit_update.tcl FLOW_BUILD=build/eco/rrx_top)

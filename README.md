@@ -122,6 +122,16 @@ the sign-off command on each level, then the project's own checks:
 Each of them has a `test-` target that shows it failing on a bad input. The
 run takes hours and stays out of CI.
 
+The kit update (`make kit-update`, `runs/kit-update.rst`) is applied as an
+ECO on the frozen routed databases: `make eco-lane` and `make eco-top` write
+the ECO builds to `build/eco/LEVEL` with the updated views
+(`flow/kit_eco.tcl`, two rounds of repair and incremental routing), and
+`signoff/rrx_lane_eco.toml` and `signoff/rrx_top_eco.toml` judge them
+against the same limits, with a `[frozen]` table against the frozen build.
+`make signoff` runs them after the frozen levels. `make handoff` collects
+GDS, netlist, SPEF, SDC per mode, pin order and the lane's LEF and Liberty
+for both builds (`doc/integration.rst`, Hand-off views).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only
