@@ -101,6 +101,8 @@ lane-14 sign-off        -8.8     n/a      +8.3 0        0   4,060.7    lane-cloc
 lane-15 placed          -0.1     -0.1     n/a  n/a      n/a 3,690.3    README.rst
 lane-15 global route    -17.0    -2,159   +0.2 0        n/a 4,138.0    README.rst
 lane-15 routed repair   -8.8     -44.0    +8.3 n/a      0   4,140.7    README.rst
+kit-e1  ECO round 1     -79.1    -1,147   +4.9 n/a      0   4,099.3    kit-eco.rst
+kit-e2  ECO round 2     -27.2    -37.6    +8.1 n/a      0   4,099.7    kit-eco.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -132,4 +134,7 @@ same clock-stage database; its sign-off row is a partial run (slack,
 electrical, clocks, routing, LVS and IR; no DRC).
 
 The kit update's views, its banned cells and the banned instances of the
-frozen netlists are in ``kit-update.rst``.
+frozen netlists are in ``kit-update.rst``. Rows kit-e1 and kit-e2 are runs
+kit-eco-1 and kit-eco-2 (``kit-eco.rst``), the kit update ECO on the
+routed lane of commit 2fc7c98 with the updated views, whose own routed
+repair read -16.1 ps (TNS -28.0) and +5.9 ps of hold.
