@@ -109,6 +109,8 @@ lane-16 routed repair   -16.1    -28.0    +5.9 n/a      0   4,094.0    lane-clos
 lane-17 routed repair   -14.8    -14.8    +2.1 n/a      0   4,094.6    lane-closure.rst
 lane-18 routed repair   +24.8    0.0      +8.0 n/a      0   4,095.2    lane-closure.rst
 lane-18 sign-off        +24.8    n/a      +8.0 0        0   4,015.1    lane-closure.rst
+kit-e1  ECO round 1     -79.1    -1,147   +4.9 n/a      0   4,099.3    kit-eco.rst
+kit-e2  ECO round 2     -27.2    -37.6    +8.1 n/a      0   4,099.7    kit-eco.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -140,4 +142,7 @@ same clock-stage database; its sign-off row is a partial run (slack,
 electrical, clocks, routing, LVS and IR; no DRC).
 
 The kit update's views, its banned cells and the banned instances of the
-frozen netlists are in ``kit-update.rst``.
+frozen netlists are in ``kit-update.rst``. Rows kit-e1 and kit-e2 are runs
+kit-eco-1 and kit-eco-2 (``kit-eco.rst``), the kit update ECO on the
+routed lane of commit 2fc7c98 with the updated views, whose own routed
+repair read -16.1 ps (TNS -28.0) and +5.9 ps of hold.
