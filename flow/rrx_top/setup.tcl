@@ -158,8 +158,11 @@ set route_iterations 8
 set max_displacement {30 200}
 
 # ECO
-# The repair on the routed database runs as on the lane: a net whose pin
-# has no access point (DRT-1231) loses its wires and the router runs again.
+# The repair on the routed database stopped at the top in its first setup
+# repair with GRT-0703 (no route segment reaches a pin) in the incremental
+# global route (run top-18), which is not understood yet, so the top goes
+# on as routed until it is.
+set eco_skip "the stage's setup repair stopped on GRT-0703 in the incremental global route (run top-18)"
 
 # Flat timing reads hold inside a block a few picoseconds worse than the
 # block alone, so the routed block keeps a margin.
