@@ -427,48 +427,54 @@ clock gates (ICGx8DC in LVT), each placed at the middle of its registers,
 and the root of the free registers in the region. The tree builder builds
 only the trees below these roots, and delay buffers ahead of each gate and
 root bring every group's mean to the latest group's, and the banks 45 ps
-ahead of it (``flow/rrx_lane/cts.tcl``).
+ahead of it (``flow/rrx_lane/cts.tcl``). Every register behind a register
+gate is placed north of the banks, so that no gated branch runs down past
+them (``runs/lane-closure.rst``).
 
 The insertion delay follows from the stages at SS. The spine buffer takes
 about 33 ps, the centre buffer with the 120 um of M5 ahead of it 75 to 88 ps,
 the clock gate about 30 ps, and each of the three levels that a group spread
 over the whole region needs below its gate 25 to 60 ps with its wire. That
 is about 240 ps from the pin at best for the latest group, so the plan's
-170 ps and the 200 ps set for the rebuilt tree cannot be met with this
-gating. Three designs built on the same placement (the tree builder over the
-whole lane, this one, and an own bisection tree below the gates) landed
-within 15 ps of each other (``runs/lane-clock-tree.rst``). In the routed
-lane of run lane-14 the registers lie 295.4 to 364.1 ps after the clock port
-with the constraints' port driver, the SRAM clocks 268.5 to 288.3 ps, and
-the clock stage needed one hold buffer where the earlier tree needed 3,201.
+170 ps and a 200 ps goal cannot be met with this gating. Three designs built
+on the same placement (the tree builder over the whole lane, this one, and
+an own bisection tree below the gates) landed within 15 ps of each other
+(``runs/lane-clock-tree.rst``). In the routed lane of run lane-18 the
+registers lie 270.2 to 346.8 ps after the clock port with the constraints'
+port driver and the SRAM clocks 241.6 to 259.5 ps. Without the driver, as
+the top sees the lane through its views, the registers' mean is 285.8 ps
+and the latest 319.6 ps.
 
-At the top the lanes come off the tree builder. A trunk of BUFx24 buffers
-runs east along the top of the strip, one under each lane's clock pin, and a
-BUFx8 tap drives the pin. Each lane's reset register takes its clock from
-its lane pin's net, after that lane's delay buffers. The clock routes on M5
-to M7 at default width. The trunk has no double-width rule: with it, the
-router's incremental route failed (GRT-0229), and in detailed routing (run
-top-13) the router took the trunk down to lower layers in places and made it
-slower (``runs/top-route.rst``). The top's register tree hangs on the
-trunk where it passes over the registers' root, and delay buffers ahead of
-the nearer lanes' pins,
-of the lane reset registers, of the register tree and of ``ctrl_clk``'s root
-bring every group level with lane 7's registers (``flow/rrx_top/cts.tcl``).
-In runs top-10 and top-11 the balance, made on placement estimates with the
-clock wires on M6, put lane 7's pin 505.8 ps after the port and every group
-at 706 to 731 ps.
+At the top the lanes come off the tree builder and take ``core_clk`` from a
+trunk of our own (``flow/rrx_top/cts.tcl``). One run of BUFx24 repeaters
+goes from the southwest clock pin to a root under the middle of the lane
+row, and a binary tree of equal wire length goes from there to the eight
+lane pins, all of it in the rows just below the lanes, at most 240 um a
+stage on the run and 150 um in the tree. Every lane pin is the same number
+of stages and the same wire length from the pin, so an error in the wire
+estimate moves all lanes alike. The trunk is routed on its own on M6 and M7
+before anything else, kept as routed, extracted, and its delays are
+annotated for the rest of the stage. In run top-18 the 22 trunk cells put
+the eight lane pins at 300.6 to 302.0 ps on the trunk's extraction.
 
-The routed top does not keep that balance. On the SPEF of run top-14 the
-lanes' pins lie at 533 ps (lane 0, whose 15 delay buffers match their
-estimate) to 623 ps (lane 7, at the trunk's far end), against 508 to 541 ps
-estimated. Each extracted trunk stage carries 1,650 to 2,880 ohm and 19 to
-37 fF, against 1,376 ohm and 20.4 fF from the M6 values that the balance
-uses, so each stage's wire is 7 to 24 ps slower than estimated. The top's
-registers and ``ctrl_clk``'s come 33 and 63 ps earlier than estimated (run
-top-12c), since the estimate overstates the long wires ahead of their trees.
-Estimating the clock wires with values correlated to the extraction, or a
-balance on the routed parasitics, is the next step; the 595 ps cap also
-needs the lane's own insertion delay (322 ps) nearer its planned 170 ps.
+The lane's port budgets count from its registers' mean, so the top's
+register tree, each lane's reset register and ``ctrl_clk``'s tree hang on
+the trunk through delay buffers that bring them to the lane pins' mean plus
+the lanes' mean, 587.1 ps in run top-18. The lane writes that mean beside
+its slow view (``abstract_clock.txt``), since the view itself gives only the
+earliest and the latest register. Run top-17 had balanced to the lanes'
+latest register (622.8 ps), which put the top's registers 36 ps after the
+time that the lane budgets assume.
+
+On placement estimates and the trunk's lone extraction the sinks fall at
+about 545 to 621 ps at SS, inside the 100 ps window, with the lanes' latest
+registers 26 ps over the 595 ps cap. Routed, the trunk is slower: its wires
+gain half their capacitance from the nets routed under, over and beside
+them, and the lane pins come at 399 ps rather than 301 ps, so the lanes'
+registers fall about 100 ps after the top's (``runs/top-clock-trunk.rst``).
+The balance has to be made on the routed parasitics, by a correction pass
+on the top's trees after routing or by an estimate of the trunk that counts
+its neighbours, and that pass is the open part of the clock plan.
 
 Power grid and IR drop
 ----------------------
@@ -620,6 +626,34 @@ the top uses, and the rest is left inside the lane.
      - 5 ns
      - 5 ns
      - shift mode, 50% of the 10 ns period
+
+Hold budgets and the clock window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane port takes a minimum delay of 0 against the lane's mean, so each
+level closes hold as if the other level's data changed at that mean. Inside
+the lane the registers spread about 40 ps either side of the mean (270.2 to
+346.8 ps against 317.9 ps at SS in run lane-18), and the lane's own hold
+repair covers that spread, since its checks count from the mean. What the
+top has to give at each lane pin is data no earlier than the lane's mean at
+every corner.
+
+The top is balanced at SS, so the lanes' mean and the top's registers can
+drift apart at FF by some offset d. A path from a top register or a top
+input port (minimum 0 against the top's mean) to a lane pin then needs a
+minimum delay of d plus nothing else. The broadcast nets have hundreds of
+picoseconds of wire and repeaters. The ``rslt_`` nets have only the port
+buffer, so each is an HB2xp67 of 21.9 ps at FF rather than a BUFx2 of
+13.3 ps, which holds while d stays under about 20 ps with the lane pins'
+own spread (1.4 ps on the trunk). Outputs are the mirror case: ``opnd_``
+and ``stat_error`` leave a lane register through the lane's own output
+path, which exceeds d by far.
+
+The maximum budgets hold as long as the top's registers sit at the lanes'
+mean at SS, which the balance sets to within a few picoseconds (585.2 ps
+against 587.1 ps in run top-18); the top closes its side of each budget
+against its own mean. Flat timing at SS and FF across both netlists checks
+the whole derivation (``make flat-timing``).
 
 Scan
 ----
