@@ -336,8 +336,10 @@ These cases were found by reading the plan after the review.
 Closure findings
 ----------------
 
-These cases were found by reading the signed-off runs of both levels
-(runs lane-13 and top-15, and trial top-16) against the targets.
+Items f to n were found by reading the signed-off runs of both levels
+(runs lane-13 and top-15, and trial top-16) against the targets. Items o
+to r come from a review of the redesigned clock plan by a reviewer who had
+no part in it and read only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -354,73 +356,132 @@ These cases were found by reading the signed-off runs of both levels
        779.5 ps against 714 ps. Each lane spent about 340 ps from its pin,
        and the top's trunk reached lane 7's pin at 623 ps.
      - serious
-     - The lane's tree now starts at its pin, with the clock gates out of
-       the strip fence, LVT gates of the strongest drive, groups balanced
-       and the SRAMs 45 ps ahead. Three designs landed within 15 ps of
-       each other, and the stage delays at SS set a floor of about 240 ps
-       (``runs/lane-clock-tree.rst``). The lane's view still gives
-       336.1 ps, so both caps stay open. The top's trunk is not rebuilt
-       yet. The clock check now judges register and SRAM pins only.
-     - ``make clock-check`` and sign-off's clocks group on run lane-14
-       and the top built on it; open
+     - The lane's tree starts at its pin, with LVT gates among their
+       registers, groups balanced and the SRAMs 45 ps ahead; three designs
+       landed within 15 ps, at a floor of about 240 ps set by the gating
+       (``runs/lane-clock-tree.rst``). With the gated registers north of the
+       banks the lane's registers lie 270 to 347 ps after its port (run
+       lane-18). The top's new trunk reaches all eight lane pins within
+       1.4 ps, at 301 ps on its own extraction, and the top's trees go to
+       the lanes' mean (``runs/top-clock-trunk.rst``). Routed, the trunk's
+       wires gain half their capacitance from their neighbours and the lane
+       pins come at 399 ps, so the cap stays open; the balance on routed
+       parasitics is the next step.
+     - ``make clock-check`` and sign-off's clocks group on runs lane-18
+       and top-18; open
    * - g
      - The repair on the routed database was skipped at both levels
        (DRT-1231), and the lane's setup, hold and slew misses rested on it.
      - serious
      - The stage reads the routed SPEF once per corner, locks unchanged
-       cells around legalisation and reroutes every net whose cells moved
-       or changed (``runs/lane-eco.rst``). On run lane-14 it ran in 631 s
-       with no router marker and took setup from -17.0 ps at global route
-       to -8.8 ps, with hold and slew met. The top still skips it.
-     - sign-off's slack and electrical groups on run lane-14 (hold and
-       slew pass); the top's stage is open
+       cells around legalisation, reroutes every net whose cells moved or
+       changed, and runs a second round on its own extraction, since the
+       first round's estimates were up to 34 ps optimistic
+       (``runs/lane-closure.rst``). On run lane-18 it ended at setup
+       +24.8 ps and hold +8.0 ps with no marker, and sign-off's slack and
+       electrical groups pass. At the top its first setup repair stopped on
+       GRT-0703 in the incremental global route (run top-18), and the top
+       skips it until that is understood.
+     - sign-off's slack and electrical groups on run lane-18 (pass); the
+       top's stage is open
    * - h
      - The lane's port budgets assumed that its registers sit at the top's
        mean clock arrival; lane 7's registers came up to 115 ps later, so
        hold into lane 7 failed by 135.9 ps at FF.
      - serious
-     - Not fixed. The budgets need the top's trunk to put the lanes' means
-       within the port buffer's delay of the top's mean (see Timing
-       budgets in the plan); the trunk is the open part.
-     - flat timing at SS and FF; open
+     - The lane writes its registers' mean beside its views and the top's
+       trees are balanced to it; the derivation of every budget, the hold
+       budgets included, is in the plan (Timing budgets). The routed trunk
+       still puts the lanes about 100 ps after the top, so hold at the
+       ``rslt_`` inputs misses by 80.7 ps at FF on run top-18.
+     - flat timing at SS and FF and sign-off's slack group at the top;
+       open
    * - i
      - 4,168 top ports met a lane pin with no buffer.
      - serious
-     - Two rows above the lanes hold a fixed BUFx2 over each operand and
-       result pin (4,128), and each lane chain's input and output has one
-       in the strip (``runs/top-north-buffers.rst``).
-     - sign-off's electrical group at the top
+     - Two rows above the lanes hold a fixed buffer over each operand and
+       result pin (4,128), the result pins' an HB2xp67 for hold, and each
+       lane chain's input and output has one in the strip
+       (``runs/top-north-buffers.rst``).
+     - sign-off's electrical group at the top: port buffers pass on run
+       top-18
    * - j
      - The error stop from lane 0's ``stat_error`` through the OR over
        eight lanes to ``issue_ready``'s register missed setup.
      - serious
-     - Not changed this round.
+     - Not changed. On run top-18 it misses by 123.0 ps, most of it the
+       lanes' late clock from the routed trunk (item f).
      - sign-off's slack group at the top; open
    * - k
      - Lane 7's chain ends reached ``scan_out`` with -50.1 ps of output
        setup, lane 7's clock being the latest.
      - minor
-     - Each chain end now passes a port buffer in the strip; the late
-       lane clock remains.
+     - The trunk now reaches every lane alike, but on run top-18 the lanes'
+       chain ends still miss by up to 64.1 ps: the lane's scan outputs took
+       the top's 469 ps as their own budget, leaving nothing for the top's
+       two buffers. The lane's scan budgets are raised to 549 ps in run
+       lane-19, which the top has not yet been rebuilt on.
      - sign-off's slack group and ``make scan-flush``; open
    * - l
      - The top's static drop read VDD 6.85% and VSS 9.28% at the lanes'
        own nodes against 2.5%.
      - serious
-     - Not fixed this round.
-     - sign-off's ir check at the top; open
+     - A band of M6 stripes across each lane's strap middles, M7 and M8
+       stacked over it, M8 pairs at 10 um over the lanes and three M9 straps
+       under each bump (``runs/top-ir.rst``). On run top-16's layout the
+       sign-off check read 1.14% and 1.46%.
+     - sign-off's ir check at the top on run top-18
    * - m
      - 46 lane pins and 19 top pins exceeded the 320 ps slew limit.
      - minor
-     - The lane's routed repair mends them (none left on run lane-14).
-     - sign-off's electrical group
+     - The lane's routed repair mends them (none left on run lane-18). The
+       top still has 27 at SS (worst 449.6 ps at lane 7's
+       ``bcast_rd_en[10]``), since its routed repair is skipped.
+     - sign-off's electrical group; open at the top
    * - n
      - The kit update's 12% more wire capacitance had no measured margin.
      - serious
      - ``make kit-margin`` extracts a routed level with both rule sets. On
-       run lane-14 the update costs 45.6 ps of setup slack (-8.8 to
-       -54.4 ps) and 14.5 ps of insertion (364.1 to 378.6 ps). The worst
-       path after the update runs from a stage register in the strip,
-       whose clock comes late, to an operand register, whose clock comes
-       early, so the lane keeps no margin yet.
-     - ``make kit-margin`` on run lane-14; the margin is open
+       run lane-18 the update costs 30.9 ps of setup slack on the flow's
+       final timing (+7.9 to -23.0 ps) and 13.8 ps of insertion (346.8 to
+       360.6 ps), against the 24.8 ps of setup slack that sign-off reads,
+       so the lane keeps 6 ps too little. The kit update ECO
+       (``runs/kit-eco.rst``) repairs the rest on its own build.
+     - ``make kit-margin`` on run lane-18; the setup margin is open
+   * - o
+     - The redesigned clock plan, reviewed again: the latest lane register
+       lies 319.6 ps beyond the lane pin and the routed trunk takes 399 ps,
+       so the latest sink falls at about 719 ps against the 595 ps cap, and
+       the 55 ps kept for the kit update does not exist. Balancing the top
+       to the lanes only moves every sink near the lanes' time.
+     - serious
+     - Not fixed. The trunk would have to come in at about 220 ps routed
+       with the lane as built, or the lane's tree well under its 240 ps
+       floor. Listed as a missed target with its figure.
+     - ``make clock-check`` and sign-off's clocks group; open
+   * - p
+     - The SRAM clocks lie 105.2 ps before the lane's latest register
+       (241.6 against 346.8 ps in run lane-18), outside a 100 ps window,
+       although the plan puts them inside it.
+     - serious
+     - Not fixed. The SRAM offset and the window conflict (item q); the
+       clock check judges register and SRAM pins together.
+     - ``make clock-check``; open
+   * - q
+     - The SRAM's 50 ps hold is argued at SS only. The offset comes from
+       delay cells, which shrink at FF, and the clock stage sets 45 ps
+       where the hold argument assumes 50 ps.
+     - minor
+     - Not changed. Sign-off's hold checks at FF cover the SRAM inputs, and
+       the lane passes them with the hold buffers that the repair adds.
+     - sign-off's slack group at FF on run lane-18 (pass)
+   * - r
+     - The drift between the top's registers and the lanes' mean at FF is
+       never computed. The top's side is delay cells and the lane's is
+       wire and cells, which scale differently, and a 7% difference uses up
+       the 20 ps that the ``rslt_`` port buffers allow. ``core_rst_n`` has
+       the same short path.
+     - serious
+     - Not fixed. Flat timing at FF measures it (hold at ``rslt_`` misses
+       on run top-18 by 80.7 ps, most of it the routed trunk).
+     - ``make flat-timing`` at FF; open

@@ -109,6 +109,20 @@ lane-16 routed repair   -16.1    -28.0    +5.9 n/a      0   4,094.0    lane-clos
 lane-17 routed repair   -14.8    -14.8    +2.1 n/a      0   4,094.6    lane-closure.rst
 lane-18 routed repair   +24.8    0.0      +8.0 n/a      0   4,095.2    lane-closure.rst
 lane-18 sign-off        +24.8    n/a      +8.0 0        0   4,015.1    lane-closure.rst
+lane-19 placed          -4.9     -15.4    n/a  n/a      n/a 3,637.0    signoff-6.rst
+lane-19 clock tree      +0.8     0.0      +9.0 n/a      n/a 4,015.6    signoff-6.rst
+lane-19 global route    -35.7    -124.0   +4.2 0        n/a 4,036.2    signoff-6.rst
+lane-19 detailed route  -32.8    -176.3   -2.4 n/a      0   4,036.2    signoff-6.rst
+lane-19 routed repair   +23.9    0.0      +8.2 n/a      0   4,043.6    signoff-6.rst
+lane-19 sign-off        +23.9    n/a      +7.2 0        0   3,963.6    signoff-6.rst
+top-17  placed          +0.8     0.0      n/a  n/a      n/a 1,750.8    top-clock-trunk.rst
+top-17  clock tree      -6.7     -6.8     -25  n/a      n/a 1,913.2    top-clock-trunk.rst
+top-17  global route    -57.4    -291.5   -18  0        n/a 2,093.8    top-clock-trunk.rst
+top-18  placed          +0.9     0.0      n/a  n/a      n/a 1,750.6    top-clock-trunk.rst
+top-18  clock tree      -7.8     -37.3    -33  n/a      n/a 1,912.8    top-clock-trunk.rst
+top-18  global route    -44.5    -290.6   -22  0        n/a 2,101.1    top-clock-trunk.rst
+top-18  detailed route  -123.0   -3,061   -82  n/a      0   2,101.1    top-clock-trunk.rst
+top-18  sign-off        -123.0   n/a      -81  0        0   n/a        signoff-6.rst
 kit-e1  ECO round 1     -79.1    -1,147   +4.9 n/a      0   4,099.3    kit-eco.rst
 kit-e2  ECO round 2     -27.2    -37.6    +8.1 n/a      0   4,099.7    kit-eco.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================

@@ -16,65 +16,52 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 
 ## Status
 
-The design is **not signed off**. `make signoff` rebuilt both levels from
-an empty build folder in a fresh clone of commit `8893ef0` (runs lane-13 and
-top-15), routed them, streamed them to GDS and took each through a whole
-sign-off run, which reads OPEN at both levels: every miss stands in
-`signoff/pending` with its figure and cause, and routing, DRC and LVS pass
-at both (`runs/signoff-5.rst`). The rebuild repeats runs lane-12 and top-14
-figure for figure. The lane passes 25 checks; its setup (-16.7 ps), hold
-(-17.2 ps at FF) and slew stay open, since its repair stage on the routed
-database is skipped (it stopped on DRT-1231 in run lane-11). The top's
-trunk is routed at default width, and its extracted stages are 7 to 24 ps
-slower each than the placement estimate that balanced it, so the lanes'
-registers come 27 to 115 ps after the top's and the top misses hold at the
-lanes' inputs, port skew and the clock window. Its static drop (VDD 5.77%,
-VSS 8.92%) is measured where the check enters each lane's current at the
-middle of its pin straps; spread along the straps it reads 3.25% on VDD,
-against 2.5%, and 2.28% on VSS.
+The design is **not signed off**. The lane signs off on its own: run
+lane-19 reads **SIGNOFF PASS** at `rrx_lane` (setup +23.9 ps at SS, hold
++7.2 ps at FF, VSS drop 0.33%, every check passing; `runs/signoff-6.rst`).
+The top is open. Its run top-18, built on the views of the previous lane
+(run lane-18), passes routing, DRC, LVS, the drop check (VDD 0.98%, VSS
+1.64% against 2.5%) and the port buffer check, but misses setup, hold, port
+skew and slew at the lane boundary. Its new clock trunk reaches the eight
+lane pins within 1.4 ps, at 301 ps on its own extraction, and the top's
+registers are balanced to that; routed, the trunk's wires gain half their
+capacitance from their neighbours and the lane pins come at 399 ps, so the
+lanes' registers launch and capture about 100 ps after the top's
+(`runs/top-clock-trunk.rst`). A balance on the routed parasitics is the next
+step, and the top has not yet been rebuilt on run lane-19. The top also
+skips its routed repair, whose first setup repair stopped on GRT-0703 in the
+incremental global route. Every miss stands in `signoff/pending` with its
+figure and cause.
 
-The top's own timing reads setup -70.0 ps where the flat timing across both
-levels reads -504.8 ps. The lanes' timing views, written for a sharp input
-edge and with no slew limit on their inputs, let the top leave its
-broadcast nets unbuffered across the lanes (2,056 lane pins over 320 ps),
-which neither the top's timing nor its slew check sees
-(`runs/lane-views.rst`). From commit `9345eed` on, after the record, the
-views carry a table over the input edge and the cells' slew limit on every
-lane input, the top's M8 straps reach the lanes' strap ends, and the top's
-routing-stage timing repair removes no buffer (its removals broke the
-incremental router once the top buffered those nets). Their trial rebuild,
-run top-16, routed clean and reads setup -81.0 ps in the top's sign-off and
--101.0 ps flat, and its drop with the lanes' current spread along their
-straps is within 2.5% on both rails (1.83% and 2.09%). A whole sign-off run
-on its trial build reads OPEN with the misses of the record; `make signoff`
-has not yet been run on these commits.
-
-The figures below come from runs lane-13 and top-15 (commit `8893ef0`), on
-the frozen RTL.
+These runs were made in separate build folders on the working commits; no
+`make signoff` from one fresh clone has been run on them yet, so
+`runs/signoff.csv` holds the lane's figures of run lane-19 and the top's of
+run top-18.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane setup -16.7 ps on 24 endpoints; top -70.0 ps on 94 (lane 0's error stop to `issue_ready`); flat across the levels -504.8 ps | signoff-5 |
-| hold at SS and FF | lane -17.2 ps at FF on 53 endpoints; top -135.9 ps at FF at the lanes' `rslt_` inputs | signoff-5 |
+| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +23.9 ps; top -123.0 ps on 74 endpoints (lane 0's error stop to `issue_ready`); flat across the levels -133.8 ps | lane-19, top-18 |
+| hold at SS and FF | lane +7.2 ps at FF; top -80.7 ps at FF at the lanes' `rslt_` inputs | lane-19, top-18 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
 | about 215,000 cells, 32 SRAMs | 219,922 cells at the first synthesis (8 x 26,355 + 9,082); 32 SRAMs | synthesis |
-| lane utilization 48% | 46.26% routed (fill left out) | lane-13 |
-| top channels 12 um at most | 5 um | top-15 |
-| SLVT at most 35% of cells per level | lane 0.23%, top 6.54% | lane-13, top-15 |
-| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 659.8 to 961.3 ps across the hierarchy; ctrl_clk 776.3 to 779.5 ps | signoff-5 |
-| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane within 0.5%; top VDD 5.77%, VSS 8.92% at the lanes' own nodes; 3.25% and 2.28% with the lanes' current spread along their straps (`make ir-spread`) | signoff-5 |
-| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | signoff-5 |
-| power | lane 36.2 mW, top 295.2 mW on the workload | signoff-5 |
+| lane utilization 48% | 47.17% routed (fill left out) | lane-19 |
+| top channels 12 um at most | 5 um | top-18 |
+| SLVT at most 35% of cells per level | lane 1.43%, top 3.60% | lane-18, top-18 |
+| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 607.2 to 745.1 ps across the hierarchy (137.8 ps); lane skew 54.8 ps | lane-18, top-18, lane-19 |
+| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.33%; top VDD 0.98%, VSS 1.64% | lane-19, top-18 |
+| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-19, top-18 |
+| power | lane 36.3 mW, top 297.4 mW on the workload | lane-19, top-18 |
+| kit update margin | the update costs the lane 30.9 ps of setup and 13.8 ps of insertion; the lane keeps 24.8 ps | lane-18 (`make kit-margin`) |
 
-![Routed top, run top-14 (run top-15 is the same layout): the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip with the control block just west of the issue block](doc/top_routed.png)
+![Routed top, run top-18: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
 The lane's clock tree and the top's trunk are described in `doc/plan.rst`
 (Clock trees as built). The benches cover 100% of the RTL's lines and branches
 at both levels, and coverage runs in CI. ALU latencies from 2 to 7 are all
 tested (`make test-latency`, 72 runs of the top's bench and 12 of the lane's).
 
-![Routed lane, run lane-12 (run lane-13 is the same layout): SRAMs grey along the south, flip-flops blue, logic green, buffers yellow, clock gates red](doc/lane_routed.png)
+![Routed lane, run lane-19: SRAMs grey in the south half with the input register strip under them, flip-flops blue, logic green, buffers yellow, clock gates red](doc/lane_routed.png)
 
 ![Lane congestion after global route, run lane-10: GCell usage under 50% pale, 50 to 70% blue, 70 to 85% yellow, 85 to 100% orange (the SRAMs read as full); no overflow](doc/lane_congestion.png)
 
