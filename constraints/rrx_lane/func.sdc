@@ -44,7 +44,9 @@ set_output_delay {*}$outside -max 600 [get_ports stat_error]
 set_output_delay {*}$outside -min 0 [get_ports stat_error]
 
 # SCAN CHAINS
-set_input_delay {*}$outside -max 469 [get_ports scan_in*]
+# The top's 469 ps plus its hop, a scan port buffer and a port buffer in
+# series, about 80 ps at SS (trial top-17).
+set_input_delay {*}$outside -max 549 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 469 [get_ports scan_out*]
+set_output_delay {*}$outside -max 549 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

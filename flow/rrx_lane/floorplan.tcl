@@ -86,6 +86,13 @@ define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+# The pattern's last pair stands 4.7 um from the core's east edge, where the
+# north port buffer rows end, and the buffers in that corner saw the lane's
+# worst drop (VSS 0.64%, twice the west edge's; run lane-18). One more pair
+# stands half a pitch beyond the last.
+set last_strap [expr {$strap_offset + floor(($core_width - $strap_offset - 0.312) / $strap_pitch) * $strap_pitch}]
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset [expr {$last_strap + $strap_pitch / 2}] -number_of_straps 1
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $sram_master \
