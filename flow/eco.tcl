@@ -124,7 +124,9 @@ for {set round 1} {$round <= 2} {incr round} {
   # the routed nets came out up to 22 ps slower on the lane's worst paths
   # (run lane-16: +5.7 ps estimated, -16.1 ps extracted), so setup is
   # repaired with that much margin.
-  repair_timing -setup -setup_margin 25 -repair_tns 100
+  # Buffer removal is left out: it reroutes whole nets, and on one lane it
+  # crashed the resizer (signal 11 in Resizer::stitchTrees, run lane-19).
+  repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
   fix_hold_at_endpoints $eco_hold_margin
 
