@@ -622,7 +622,12 @@ the top uses, and the rest is left inside the lane.
      - 608 ps
      - from the per-lane reset register under the lane, which the lane fans
        out to every register
-   * - ``scan_*``
+   * - ``scan_*`` in function
+     - 549 ps
+     - 359 ps
+     - the top's 469 ps plus its scan port buffer and port buffer between
+       the lane pin and the top's port, about 80 ps at SS
+   * - ``scan_*`` in shift
      - 5 ns
      - 5 ns
      - shift mode, 50% of the 10 ns period
