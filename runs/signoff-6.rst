@@ -97,8 +97,18 @@ Own checks
    SLVT share 1.43% of rrx_lane, 3.60% of rrx_top, limit 35%: passed
 
 Against run top-15 the clock sinks went from 659.8 to 961.3 ps to 607.2 to
-745.1 ps, and the flat setup from -504.8 ps to -133.8 ps. Scan flush and
-the four-state check were not run on these builds.
+745.1 ps, and the flat setup from -504.8 ps to -133.8 ps.
+
+``make scan-flush xcheck`` on the netlists of runs lane-19 and top-18 (the
+top's netlist with lane-19's linked into its lanes; the lane's ports and
+chains are the same as lane-18's):
+
+::
+
+   top, start all zero: SCAN FLUSH PASS: 43 chains
+   top, start all one: SCAN FLUSH PASS: 43 chains
+   top, start random, seed 1: SCAN FLUSH PASS: 43 chains
+   XCHECK PASS: every control output known at 309 core edges
 
 The kit update's margin on run lane-18 (``make kit-margin``, the flow's
 final timing, which reads the setup 17 ps lower than sign-off):
