@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_round.tcl
 
 # The ECO build reads the updated views (flow/kit_update.tcl, named by
 # FLOW_TRIAL) and writes its own folder (FLOW_BUILD); the frozen build is
@@ -41,23 +42,6 @@ if {[info exists signal_rc_layers]} {
 set_dont_use $dont_use_cells
 set_thread_count $eco_threads
 set block [ord::get_db_block]
-
-# Each corner reads the SPEF on its own, and the constraints are read again
-# after it, so that the port budgets count from the wired clock arrivals
-# (runs/lane-eco.rst).
-proc read_parasitics {spef} {
-  global corners
-  foreach corner [dict keys $corners] {
-    utl::teeStringBegin
-    read_spef -corner $corner $spef
-    set log [utl::teeStringEnd]
-    if {[regexp -line {^\[WARNING STA-\d+\].*not found.*$} $log line]} {
-      utl::error FLW 53 "parasitics do not match the database: $line"
-    }
-  }
-  read_constraints
-  set_propagated_clock [all_clocks]
-}
 
 # Die, core, macros and pin shapes, which the ECO must leave as frozen.
 proc frozen_shapes {} {
@@ -114,19 +98,7 @@ report_clock_tree ${stage}_start
 set banned_before [llength [banned_instances]]
 utl::info FLW 81 "round $round of $rounds: $banned_before instances of banned cells at the start"
 
-# NET SNAPSHOT
-# Nets whose pins change, or whose cells move or change master, lose their
-# wires before the detailed router runs again.
-set net_pins {}
-foreach net [$block getNets] {
-  dict set net_pins [$net getName] [lsort [lmap term [$net getITerms] {
-    list [[$term getInst] getName] [[$term getMTerm] getName]
-  }]]
-}
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
+set snapshot [eco_snapshot]
 
 keep_through_nets
 set_routing_layers -signal M2-$max_route_layer -clock $clock_route_layers
@@ -254,139 +226,13 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$route_setup_repair_args
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# HOLD AT THE ENDPOINTS
-# What the resizer leaves gets a hold cell straight in front of the
-# endpoint, where the setup slack at the slow corner leaves room for it
-# (runs/lane-eco.rst). Pins are read rather than path objects, which crash
-# the tool once the netlist has changed.
-set inserted 0
-set skipped {}
-for {set pass 0} {$pass < 6} {incr pass} {
-  set endpoints {}
-  foreach pin [all_registers -data_pins] {
-    set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold >= $eco_hold_margin} continue
-    lappend endpoints [get_full_name $pin] [get_property $pin slack_max]
-  }
-  set count 0
-  foreach {name setup} $endpoints {
-    if {$setup < 40} {
-      dict set skipped $name 1
-      continue
-    }
-    set cell ${prefix}_hold_[incr inserted]
-    if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
-                  -buffer_name $cell -net_name ${cell}_net} message]} {
-      utl::warn FLW 55 "no hold cell at $name: $message"
-      dict set skipped $name 1
-      continue
-    }
-    incr count
-  }
-  if {!$count} break
-}
-utl::info FLW 54 "$inserted hold cells in front of endpoints, [dict size $skipped] endpoints left without one"
+# HOLD CELLS, LEGALISATION, WIRES AND ROUTE (flow/eco_round.tcl)
+fix_hold_at_endpoints $eco_hold_margin ${prefix}_hold
 
-# LEGALISATION
-# Cells that the ECO left alone are locked, so that only new and resized
-# cells move and the routes around the rest stay valid.
-adopt_fence_cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-  if {[lindex [dict get $places $name] 3] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement {*}$placement_reach
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {![dict exists $places $name] || [dict get $places $name] ne $place} {
-    dict set moved $name 1
-  }
-}
-set cleared {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  set pins [lsort [lmap term [$net getITerms] {
-    list [[$term getInst] getName] [[$term getMTerm] getName]
-  }]]
-  set changed [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins}]
-  foreach pin $pins {
-    if {[dict exists $moved [lindex $pin 0]]} { set changed 1 }
-  }
-  if {$changed} {
-    odb::dbWire_destroy [$net getWire]
-    lappend cleared $net
-  }
-}
-utl::info FLW 52 "[dict size $moved] cells moved, resized or added, wires of [llength $cleared] nets cleared"
+eco_legalise $snapshot
+set cleared [eco_clear_wires $snapshot]
 global_route -end_incremental -allow_congestion
-
-# NON-DEFAULT RULES
-# Nets that keep their wires lose their rule while the router runs, since
-# the router reads a kept wire against the rule's spacing where it was
-# tapered at a pin (runs/lane-eco.rst).
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
-  dict set rules $net $rule
-  $net setNonDefaultRule NULL
-}
-
-# ROUTE
-# DRT-1231 (a pin without access point) can stop the router on a pin whose
-# net kept its wires; that net's wires are cleared and the router runs again.
-set report $build/reports/$stage.drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  file delete -force $report
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-    utl::error FLW 57 "detailed routing after the ECO failed: $message"
-  }
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  set net NULL
-  if {$inst ne "NULL"} {
-    set net [[$inst findITerm $term_name] getNet]
-  }
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    utl::error FLW 58 "DRT-1231 on $pin, whose net has no wires to clear"
-  }
-  utl::warn FLW 59 "DRT-1231 on $pin of net [$net getName]; its wires are cleared and the router runs again"
-  odb::dbWire_destroy [$net getWire]
-}
-dict for {net rule} $rules {
-  $net setNonDefaultRule $rule
-}
-
-# MARKERS
-if {![file exists $report]} {
-  utl::error FLW 61 "the router wrote no marker report"
-}
-set file [open $report]
-set markers [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-if {$markers} {
-  utl::error FLW 51 "$markers router markers after the ECO (reports/$stage.drc.rpt)"
-}
-utl::info FLW 51 "no router markers after the ECO"
+eco_route $build/reports/$stage.drc.rpt $cleared
 
 # FROZEN SHAPES AND BANNED CELLS
 if {[frozen_shapes] ne $frozen_shapes} {

@@ -825,7 +825,7 @@ proc clock_tree_after {} {
   lassign [$control_root getAvgXY] found control_x control_y
   lassign [[$block findBTerm ctrl_clk] getFirstPinLocation] found control_pin_x control_pin_y
   set clock_trunk_planned [concat [tree_nodes $lanes] [lmap pin $lanes {expr {[lindex [$pin getAvgXY] 1] + 6 * $dbu}}] \
-    $control_x $control_pin_x [expr {$root_x + 6 * $dbu}]]
+    $control_x $control_pin_x [expr {[lindex [[lindex $lanes [expr {[llength $lanes] / 2 - 1}]] getAvgXY] 1] + 12 * $dbu}]]
   lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
   set pin_x [clear_x $pin_x $root_x]
   set start [place_trunk_cell $clock_trunk_buffer clock_trunk_core $pin_x [row_at [lindex $clock_trunk_rows 1] $pin_x]]
@@ -842,15 +842,21 @@ proc clock_tree_after {} {
   odb::dbNet_destroy $tree_feed
 
   # HEADS
-  # The top's register tree hangs on the root's input net, each lane's
-  # reset register on the net to its lane pin, ctrl_clk's tree on the end of
-  # the control run. The first two heads stand on the row north of the
-  # trunk's levels: beside the root, a head's pin stack broke the run's own
-  # spacing, and the router moved the whole root net to M4.
+  # The top's register tree and each lane's reset register hang on the nets
+  # to the lane pins, the register tree on that of the lane nearest the
+  # root, so that every core_clk sink sees the whole trunk: an error in the
+  # trunk's wire estimate then moves the top's registers with the lanes.
+  # Hung on the root's input, the top's registers ran 48 to 100 ps early on
+  # the routed trunk, whose wires gained half their capacitance from the
+  # other nets (run top-18). ctrl_clk's tree hangs on the end of the control
+  # run. The heads stand on the row north of the trunk's levels: beside the
+  # root, a head's pin stack broke the run's own spacing, and the router
+  # moved the whole root net to M4.
   set heads {}
-  set head_x [expr {$root_x + 6 * $dbu}]
+  set middle_pin [lindex $lanes [expr {[llength $lanes] / 2 - 1}]]
+  set head_x [expr {[lindex [$middle_pin getAvgXY] 1] + 12 * $dbu}]
   set head [place_trunk_cell $clock_head_buffer clock_registers_head $head_x [row_at [lindex $clock_trunk_rows end] $head_x]]
-  [input_term $head] connect $feed
+  [input_term $head] connect [dict get $clock_trunk_taps $middle_pin]
   set net [odb::dbNet_create $block clock_registers_head_net]
   $net setSigType CLOCK
   [output_term $head] connect $net
@@ -948,6 +954,69 @@ proc clock_tree_after {} {
     }
   }
   utl::info FLW 64 "non-default rules taken off $lifted nets for global routing"
+}
+
+# CORRECTION ON THE ROUTED PARASITICS
+# The repair stage calls this on the routed SPEF, before its first repair:
+# each head gains delay buffers until the sinks behind it sit at the lane
+# pins' routed mean plus the lane registers' mean, the goal of the clock
+# stage taken on the routed wires. Every core_clk sink hangs on
+# a lane pin's net, so the trunk's error moves them all alike; ctrl_clk's
+# tree has a run of its own from its pin, whose routed wires are not those
+# of its lone extraction.
+proc head_loads {head} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $head]
+  if {$inst eq "NULL"} {
+    utl::error FLW 76 "no clock head $head in the routed database"
+  }
+  set net [[output_term $inst] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads [sta_pin $term]
+    }
+  }
+  return $loads
+}
+
+proc correct_chain {prefix head measure goal} {
+  global clock_delay_buffer
+  set start [eval $measure]
+  set arrival $start
+  set added 0
+  set step 25.0
+  for {set move 0} {$move < 20} {incr move} {
+    set gap [expr {$goal - $arrival}]
+    if {abs($gap) < 0.5 * $step} break
+    # A late chain is left as it is: removing buffers inside the
+    # incremental global route crashed the router's net bookkeeping
+    # (GlobalRouter::removeNet, flow/rrx_top/setup.tcl).
+    if {$gap < 0} break
+    set name ${prefix}_delay[expr {100 + $added}]
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [head_loads $head] \
+      -buffer_name $name -net_name ${name}_net
+    incr added
+    set before $arrival
+    set arrival [eval $measure]
+    set step [expr {max(5.0, abs($arrival - $before))}]
+  }
+  utl::info FLW 77 "$prefix: $added delay buffers added, sinks from [format %.1f $start] to [format %.1f $arrival] ps for [format %.1f $goal] ps"
+}
+
+proc clock_tree_correct {} {
+  global lane_mean
+  set lanes [lane_clock_pins]
+  set arrivals [lmap pin $lanes {pin_arrival [sta_pin $pin]}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set goal [expr {$mean + $lane_mean}]
+  utl::info FLW 78 "lane pins on the routed parasitics at [join [lmap a $arrivals {format %.1f $a}] {, }] ps; goal [format %.1f $goal] ps"
+  correct_chain clock_registers clock_registers_head {register_arrival core_clk} $goal
+  correct_chain clock_control clock_control_head {register_arrival ctrl_clk} $goal
+  foreach {lane pin} [lane_reset_clock_pins] {
+    set name [[$pin getInst] getName]
+    correct_chain clock_lane_reset_$lane clock_lane_reset_head$lane "pin_arrival \[get_pins {$name/CLK}\]" $goal
+  }
 }
 
 # THE LAST GLOBAL ROUTE

@@ -158,11 +158,12 @@ set route_iterations 8
 set max_displacement {30 200}
 
 # ECO
-# The repair on the routed database stopped at the top in its first setup
-# repair with GRT-0703 (no route segment reaches a pin) in the incremental
-# global route (run top-18), which is not understood yet, so the top goes
-# on as routed until it is.
-set eco_skip "the stage's setup repair stopped on GRT-0703 in the incremental global route (run top-18)"
+# The repair on the routed database stopped once at the top in its first
+# setup repair with GRT-0703 (no route segment reaches a pin) in the
+# incremental global route (run top-18, on lane-18's views). The same
+# database repaired on lane-19's views passed that repair (trial e1), so
+# the stage runs; its first round also brings the clock's heads to the
+# routed goal (clock_tree_correct in flow/rrx_top/cts.tcl).
 
 # Flat timing reads hold inside a block a few picoseconds worse than the
 # block alone, so the routed block keeps a margin.
