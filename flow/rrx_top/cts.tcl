@@ -964,20 +964,31 @@ proc clock_tree_after {} {
 # a lane pin's net, so the trunk's error moves them all alike; ctrl_clk's
 # tree has a run of its own from its pin, whose routed wires are not those
 # of its lone extraction.
-proc head_loads {head} {
+# The loads at the end of a head's delay chain, and where they lie. New
+# delay buffers go there, so that the only wires that they change are the
+# chain's short ones: ahead of the head's own long net, one buffer moved
+# the top's registers by 92 ps on placement estimates (trial e2), whose
+# clock wire resistance is well above the routed wire's.
+proc chain_end {prefix head} {
   set block [ord::get_db_block]
   set inst [$block findInst $head]
   if {$inst eq "NULL"} {
     utl::error FLW 76 "no clock head $head in the routed database"
   }
-  set net [[output_term $inst] getNet]
-  set loads {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      lappend loads [sta_pin $term]
-    }
+  while {1} {
+    set net [[output_term $inst] getNet]
+    set loads [lmap term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set term
+    }]
+    if {[llength $loads] != 1} break
+    set next [[lindex $loads 0] getInst]
+    if {![regexp "^${prefix}_delay\\d+$" [$next getName]]} break
+    set inst $next
   }
-  return $loads
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  return [list [lmap term $loads {sta_pin $term}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 proc correct_chain {prefix head measure goal} {
@@ -994,7 +1005,8 @@ proc correct_chain {prefix head measure goal} {
     # (GlobalRouter::removeNet, flow/rrx_top/setup.tcl).
     if {$gap < 0} break
     set name ${prefix}_delay[expr {100 + $added}]
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [head_loads $head] \
+    lassign [chain_end $prefix $head] loads x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
     incr added
     set before $arrival
