@@ -104,8 +104,10 @@ proc add_buffer {master name net loads x y} {
 }
 
 # Delay buffers go in right ahead of the load. The first batch counts 30 ps
-# a buffer, later ones the delay that each buffer gave so far, and the
-# arrival at the sinks that the load feeds is measured after each batch.
+# a buffer and fills three quarters of the gap, later ones count the delay
+# that each buffer gave so far, and the arrival at the sinks that the load
+# feeds is measured after each batch. A first batch for the whole gap put
+# lane 7's reset register 12.6 ps past the goal (run top-18).
 proc delay_load {load name measure goal} {
   global clock_delay_buffer
   set inserted 0
@@ -117,7 +119,8 @@ proc delay_load {load name measure goal} {
     set gap [expr {$goal - $arrival}]
     if {$gap < 0.5 * $step || $inserted >= 80} break
     lassign [$load getAvgXY] found x y
-    for {set count [expr {max(1, int($gap / $step))}]} {$count > 0} {incr count -1} {
+    set share [expr {$inserted ? 1.0 : 0.75}]
+    for {set count [expr {max(1, int($share * $gap / $step))}]} {$count > 0} {incr count -1} {
       add_buffer $clock_delay_buffer ${name}_delay$inserted [$load getNet] [list $load] $x $y
       incr inserted
     }
