@@ -800,7 +800,7 @@ proc pin_arrival {pin} {
 }
 
 proc clock_tree_after {} {
-  global clock_trunk_buffer clock_head_buffer clock_trunk_rows clock_trunk_nets clock_trunk_cells clock_trunk_segment
+  global clock_trunk_buffer clock_head_buffer clock_register_head_buffer clock_trunk_rows clock_trunk_nets clock_trunk_cells clock_trunk_segment
   global clock_trunk_taps clock_trunk_planned lane_mean platform_dir build
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -858,7 +858,7 @@ proc clock_tree_after {} {
   set heads {}
   set middle_pin [lindex $lanes [expr {[llength $lanes] / 2 - 1}]]
   set head_x [expr {[lindex [$middle_pin getAvgXY] 1] + 12 * $dbu}]
-  set head [place_trunk_cell $clock_head_buffer clock_registers_head $head_x [row_at [lindex $clock_trunk_rows end] $head_x]]
+  set head [place_trunk_cell $clock_register_head_buffer clock_registers_head $head_x [row_at [lindex $clock_trunk_rows end] $head_x]]
   [input_term $head] connect [dict get $clock_trunk_taps $middle_pin]
   set net [odb::dbNet_create $block clock_registers_head_net]
   $net setSigType CLOCK

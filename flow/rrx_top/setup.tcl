@@ -132,6 +132,11 @@ set clock_trunk_segment 240.0
 set clock_tree_segment 150.0
 set clock_tap_buffer ""
 set clock_head_buffer BUFx4_ASAP7_75t_L
+# The register tree's head drives the long net to the tree builder's root:
+# as a BUFx4 it took 140 ps there with an 89 ps edge, and the top's
+# registers came 60 ps after the lanes' mean once it hung on a lane pin's
+# net (trial top-19a).
+set clock_register_head_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 10
 
 # ROUTING
