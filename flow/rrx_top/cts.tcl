@@ -210,6 +210,13 @@ proc tree_x {pins} {
   return [expr {($first + $last) / 2.0}]
 }
 
+# The register tree's head stands 12 um east of the last node that drives
+# the lane nearest the root.
+proc register_head_x {lanes} {
+  set first [expr {([llength $lanes] / 2 - 1) / 2 * 2}]
+  return [expr {[tree_x [lrange $lanes $first [expr {$first + 1}]]] + 12 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 proc tree_nodes {pins} {
   if {[llength $pins] == 1} {
     return [tree_x $pins]
@@ -828,7 +835,7 @@ proc clock_tree_after {} {
   lassign [$control_root getAvgXY] found control_x control_y
   lassign [[$block findBTerm ctrl_clk] getFirstPinLocation] found control_pin_x control_pin_y
   set clock_trunk_planned [concat [tree_nodes $lanes] [lmap pin $lanes {expr {[lindex [$pin getAvgXY] 1] + 6 * $dbu}}] \
-    $control_x $control_pin_x [expr {[lindex [[lindex $lanes [expr {[llength $lanes] / 2 - 1}]] getAvgXY] 1] + 12 * $dbu}]]
+    $control_x $control_pin_x [register_head_x $lanes]]
   lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
   set pin_x [clear_x $pin_x $root_x]
   set start [place_trunk_cell $clock_trunk_buffer clock_trunk_core $pin_x [row_at [lindex $clock_trunk_rows 1] $pin_x]]
@@ -845,21 +852,33 @@ proc clock_tree_after {} {
   odb::dbNet_destroy $tree_feed
 
   # HEADS
-  # The top's register tree and each lane's reset register hang on the nets
-  # to the lane pins, the register tree on that of the lane nearest the
-  # root, so that every core_clk sink sees the whole trunk: an error in the
-  # trunk's wire estimate then moves the top's registers with the lanes.
-  # Hung on the root's input, the top's registers ran 48 to 100 ps early on
-  # the routed trunk, whose wires gained half their capacitance from the
-  # other nets (run top-18). ctrl_clk's tree hangs on the end of the control
-  # run. The heads stand on the row north of the trunk's levels: beside the
-  # root, a head's pin stack broke the run's own spacing, and the router
-  # moved the whole root net to M4.
+  # Each lane's reset register hangs on the net to its lane pin, and the
+  # top's register tree on the net into the last node next to the root, so
+  # that every core_clk sink sees the trunk down to its last stage: an error
+  # in the trunk's wire estimate then moves the top's registers with the
+  # lanes. Hung on the root's input, the top's registers ran 48 to 100 ps
+  # early on the routed trunk, whose wires gained half their capacitance
+  # from the other nets (run top-18); hung on a lane pin's net, they came
+  # 27 ps after the lanes' mean, since their own tree is longer than the
+  # lanes' mean, and a late head cannot be corrected after routing (trial
+  # top-19b). ctrl_clk's tree hangs on the end of the control run. The heads
+  # stand on the row north of the trunk's levels: beside the root, a head's
+  # pin stack broke the run's own spacing, and the router moved the whole
+  # root net to M4.
   set heads {}
   set middle_pin [lindex $lanes [expr {[llength $lanes] / 2 - 1}]]
-  set head_x [expr {[lindex [$middle_pin getAvgXY] 1] + 12 * $dbu}]
+  set upper_net NULL
+  foreach term [[dict get $clock_trunk_taps $middle_pin] getITerms] {
+    if {[$term isOutputSignal]} {
+      set upper_net [[input_term [$term getInst]] getNet]
+    }
+  }
+  if {$upper_net eq "NULL"} {
+    utl::error FLW 79 "no trunk node drives the lane pin's net"
+  }
+  set head_x [register_head_x $lanes]
   set head [place_trunk_cell $clock_register_head_buffer clock_registers_head $head_x [row_at [lindex $clock_trunk_rows end] $head_x]]
-  [input_term $head] connect [dict get $clock_trunk_taps $middle_pin]
+  [input_term $head] connect $upper_net
   set net [odb::dbNet_create $block clock_registers_head_net]
   $net setSigType CLOCK
   [output_term $head] connect $net
