@@ -457,24 +457,44 @@ before anything else, kept as routed, extracted, and its delays are
 annotated for the rest of the stage. In run top-18 the 22 trunk cells put
 the eight lane pins at 300.6 to 302.0 ps on the trunk's extraction.
 
-The lane's port budgets count from its registers' mean, so the top's
-register tree, each lane's reset register and ``ctrl_clk``'s tree hang on
-the trunk through delay buffers that bring them to the lane pins' mean plus
-the lanes' mean, 587.1 ps in run top-18. The lane writes that mean beside
-its slow view (``abstract_clock.txt``), since the view itself gives only the
-earliest and the latest register. Run top-17 had balanced to the lanes'
-latest register (622.8 ps), which put the top's registers 36 ps after the
-time that the lane budgets assume.
+The lane's port budgets count from its registers' mean, so every other
+``core_clk`` sink of the top is brought to the lane pins' mean plus the
+lanes' mean (575.5 ps on the trunk's extraction in run top-19). The lane
+writes that mean beside its slow view (``abstract_clock.txt``: 275.7 ps for
+run lane-19), since the view itself gives only the earliest and the latest
+register. Where the sinks hang on the trunk decides how well the balance
+survives routing:
 
-On placement estimates and the trunk's lone extraction the sinks fall at
-about 545 to 621 ps at SS, inside the 100 ps window, with the lanes' latest
-registers 26 ps over the 595 ps cap. Routed, the trunk is slower: its wires
-gain half their capacitance from the nets routed under, over and beside
-them, and the lane pins come at 399 ps rather than 301 ps, so the lanes'
-registers fall about 100 ps after the top's (``runs/top-clock-trunk.rst``).
-The balance has to be made on the routed parasitics, by a correction pass
-on the top's trees after routing or by an estimate of the trunk that counts
-its neighbours, and that pass is the open part of the clock plan.
+- Each lane's reset register hangs on the net to its lane pin, through a
+  BUFx4 head and delay buffers.
+- The top's register tree hangs on the net into the last trunk node beside
+  the root, through a BUFx12f head, so that it shares every trunk stage with
+  the lanes but the last (about 50 ps). Hung on the root's input (run
+  top-18), it shared only the run from the pin, and the routed trunk put the
+  lanes about 100 ps after it. Hung on a lane pin's net (trial top-19b), its
+  own tree, longer than the lanes' mean, put it 27 ps after the goal, and a
+  late head cannot be brought back after routing.
+- ``ctrl_clk``'s tree has a run of its own from its pin, with delay buffers
+  to the same goal.
+
+Routed, the trunk is slower than on its lone extraction: in run top-18 its
+wires gained half their capacitance from the nets routed under, over and
+beside them, and the lane pins came at 399 ps rather than 301 ps
+(``runs/top-clock-trunk.rst``). Since the core sinks share the trunk, that
+error moves them with the lanes. What is not shared (the last trunk stage
+for the top's registers, the control run, the heads' own nets) is corrected
+on the routed parasitics: the repair stage's first round measures the lane
+pins on the routed SPEF and adds delay buffers at the end of each head's
+chain until its sinks reach the lane pins' routed mean plus the lanes' mean
+(``clock_tree_correct`` in ``flow/rrx_top/cts.tcl``). It only adds delay, so
+the clock stage aims each head at or just below its goal.
+
+The specification's 595 ps cap is not met by this plan: the lane's own tree
+reaches its latest register about 320 ps after its pin (70 ps after its
+mean), and the routed trunk takes about 400 ps to the lane pins. Meeting the
+cap needs a routed trunk of about 220 ps (for example wider wires on M6 and
+M7, whose resistance makes most of each 100 ps stage) or a shorter lane tree;
+neither has been built (``signoff/pending``).
 
 Power grid and IR drop
 ----------------------

@@ -118,14 +118,52 @@ did not split the loads. A round in which ``repair_design`` splits such a
 net (a fanout cap or a maximum wire length) is the next step. It was not
 run, because two other detailed routes held 25 GB of the machine then.
 
+Run kit-eco-3 on the frozen lane of run lane-19
+-----------------------------------------------
+
+Run kit-eco-3 is ``make eco-lane ECO_THREADS=4`` on run lane-19's routed
+lane, rebuilt in the same build folder by the flow of commit 340b929 (the
+repair stage and this ECO now share ``flow/eco_round.tcl``; the lane's own
+repair gave run lane-19's figures again, and its sign-off read SIGNOFF PASS
+with the same setup, hold and area). Figures are the stages' own, at SS for
+setup and at FF for hold:
+
+============================= =========== =========== ===========
+figure                        frozen,     round 1     round 2
+                              updated
+                              extraction
+============================= =========== =========== ===========
+setup WNS                     -17.6 ps    -12.6 ps    +0.2 ps
+setup TNS                     -116.8 ps   -20.3 ps    0.0
+hold WNS at FF                +6.0 ps     +8.6 ps     +8.6 ps
+cells                         36,526      36,535      36,535
+latest register clock         354.5 ps    354.5 ps    354.5 ps
+mean register clock           317.7 ps    317.7 ps    317.7 ps
+============================= =========== =========== ===========
+
+The frozen lane's own repair read +23.9 ps (sign-off +23.9 ps), so the
+update alone costs it 41.5 ps of setup, and 12.9 ps at the latest register
+(341.6 to 354.5 ps) and 10.4 ps on the mean (307.3 to 317.7 ps), with the
+port driver of the constraints. Round 1 found 4 slew violations, inserted 4
+buffers and 5 hold buffers and resized 19 cells; round 2 swapped the Vt of 2
+cells. Each round's detailed routing ended with no marker (1,105 s and
+1,122 s a round on four threads). The lane holds no banned instance before
+or after (``9_eco.banned.txt``: 0, 0, 0, 0).
+
+``signoff run signoff/rrx_lane_eco.toml`` on the ECO lane: every check
+passes (setup +0.158 ps at SS, hold +8.6 ps at FF, cell area 3,964.7 um2,
+36.7 mW); the run read FAIL only because the two pending rows of run
+kit-eco-2 found nothing left to fail, and they were removed. The slew of
+kit-eco-2 does not come back on this lane: round 1's slew buffers went on
+four short nets. The setup margin is a fraction of a picosecond, since the
+ECO repairs setup with no margin (``flow/kit_eco.tcl``).
+
 Open
 ----
 
-- The ECO lane misses setup by 27.2 ps (the frozen lane by 16.1 ps) and the
-  slew limit on 19 pins of one net. It has not been judged by a whole
-  sign-off run.
-- The top's ECO was not run, so neither were its hand-off nor its frozen
-  check. The top's ECO reads the lane's ECO views (``flow/kit_update.tcl``).
+- Run kit-eco-2's slew and setup misses were on lane-16's layout; on
+  lane-19 (run kit-eco-3) they did not recur, and the ECO's repair did not
+  change (no fanout cap or wire length limit was added).
 - The replacement of banned cells ran only on the planted copy described
   above, since neither level holds a banned instance.
 - The frozen table keeps logic, ports, pins, pin order and outline. A twin

@@ -16,6 +16,23 @@ rrx_lane,setup_slack_ns,0.023873
 rrx_lane,synth_cells,26798
 rrx_lane,timed_endpoints,20306
 rrx_lane,wire_length_um,333252
+rrx_lane-eco,bench_cycles,4275
+rrx_lane-eco,bench_lanes,8
+rrx_lane-eco,bench_measure_end_ns,3040.1
+rrx_lane-eco,bench_measure_start_ns,1164.1
+rrx_lane-eco,bench_operands_per_cycle,96
+rrx_lane-eco,cell_area_um2,3964.65
+rrx_lane-eco,core_area_um2,20484
+rrx_lane-eco,die_area_um2,20804.4
+rrx_lane-eco,excepted_endpoints,0
+rrx_lane-eco,exceptions,2
+rrx_lane-eco,hold_slack_ns,0.008574
+rrx_lane-eco,period_ns,0.938
+rrx_lane-eco,power_mw,36.7099
+rrx_lane-eco,setup_slack_ns,0.000158
+rrx_lane-eco,synth_cells,26798
+rrx_lane-eco,timed_endpoints,20306
+rrx_lane-eco,wire_length_um,333259
 rrx_top,bench_cycles,4275
 rrx_top,bench_lanes,8
 rrx_top,bench_measure_end_ns,3040.1
