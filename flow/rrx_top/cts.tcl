@@ -944,9 +944,11 @@ proc clock_tree_after {} {
 
   # TOP REGISTERS
   # The top's registers go to the lane registers' mean, to which the lane's
-  # port budgets count.
-  set goal [expr {$mean + $lane_mean}]
-  utl::info FLW 70 "lane registers' mean at [format %.1f $goal] ps"
+  # port budgets count, plus the level's offset for the corners' drift
+  # (flow/rrx_top/setup.tcl).
+  global clock_goal_offset
+  set goal [expr {$mean + $lane_mean + $clock_goal_offset}]
+  utl::info FLW 70 "lane registers' mean at [format %.1f [expr {$mean + $lane_mean}]] ps, goal [format %.1f $goal] ps"
   estimate_parasitics -placement
   utl::info FLW 71 "lane pins on placement estimates at [join [lmap pin $lanes {format %.1f [pin_arrival [sta_pin $pin]]}] {, }] ps"
   clock_tree_annotate
@@ -981,8 +983,8 @@ proc clock_tree_after {} {
 # CORRECTION ON THE ROUTED PARASITICS
 # The repair stage calls this on the routed SPEF, before its first repair:
 # each head gains delay buffers until the sinks behind it sit at the lane
-# pins' routed mean plus the lane registers' mean, the goal of the clock
-# stage taken on the routed wires. Every core_clk sink hangs on
+# pins' routed mean plus the lane registers' mean and the level's offset,
+# the goal of the clock stage taken on the routed wires. Every core_clk sink hangs on
 # a lane pin's net, so the trunk's error moves them all alike; ctrl_clk's
 # tree has a run of its own from its pin, whose routed wires are not those
 # of its lone extraction.
@@ -1039,11 +1041,11 @@ proc correct_chain {prefix head measure goal} {
 }
 
 proc clock_tree_correct {} {
-  global lane_mean
+  global lane_mean clock_goal_offset
   set lanes [lane_clock_pins]
   set arrivals [lmap pin $lanes {pin_arrival [sta_pin $pin]}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set goal [expr {$mean + $lane_mean}]
+  set goal [expr {$mean + $lane_mean + $clock_goal_offset}]
   utl::info FLW 78 "lane pins on the routed parasitics at [join [lmap a $arrivals {format %.1f $a}] {, }] ps; goal [format %.1f $goal] ps"
   correct_chain clock_registers clock_registers_head {register_arrival core_clk} $goal
   correct_chain clock_control clock_control_head {register_arrival ctrl_clk} $goal

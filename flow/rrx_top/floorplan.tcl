@@ -426,10 +426,13 @@ utl::info FLW 47 "$placed operand and result ports buffered in $north_rows rows 
 # lane and the lane's pin, where the strip has rows. A buffer there takes
 # the net off the nets between ports and blocks that repair keeps off, so
 # hold repair can pad an input (-54 ps at lane 2's chain input after the
-# clock tree, trial t4), and every scan port gets a buffer of its own.
+# clock tree, trial t4), and every scan port gets a buffer of its own. The
+# scan enable, wired to every lane and the top's scan flops, takes one too:
+# kept off repair, it left the lanes' reset registers with -29.6 ps of hold
+# at their scan enables (run top-19).
 set buffered 0
 foreach term [$block getBTerms] {
-  if {![regexp {^scan_(in|out)} [$term getName]]} continue
+  if {![regexp {^scan_(in|out|en)} [$term getName]]} continue
   set net [$term getNet]
   set to_lane 0
   foreach pin [$net getITerms] {

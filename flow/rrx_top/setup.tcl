@@ -65,6 +65,13 @@ set north_buffer BUFx2_ASAP7_75t_L
 # gives 21.9 ps at FF where BUFx2 gives 13.3 ps (1 fF, 20 ps input slew), and
 # the result ports keep over 200 ps of setup slack at placement.
 set north_input_buffer HB2xp67_ASAP7_75t_L
+
+# SYNTHESIS CELLS
+# Five-input NOR and NAND gates of x0.2 drive took 81 to 207 ps a stage on
+# the top's worst paths of run top-19 (the lanes' error stop into
+# issue_ready, the issue queue into the swizzle checker), and no larger
+# drive of them exists for the repair to swap in; the lane uses none.
+lappend dont_use_cells NOR5xp2* NAND5xp2*
 set strap_halo_south 0.5
 set control_width 60.0
 # The control block stands just west of the issue block rather than at the
@@ -137,6 +144,16 @@ set clock_head_buffer BUFx4_ASAP7_75t_L
 # registers came 60 ps after the lanes' mean once it hung on a lane pin's
 # net (trial top-19a).
 set clock_register_head_buffer BUFx12f_ASAP7_75t_L
+# Balanced at SS, the lanes' registers come about 37 ps after the top's at
+# FF: the lane's tree has long M5 wires, whose delay is the same at every
+# corner, while the top's heads and delay buffers are cells, which speed up.
+# Run top-19 read the result ports' hold at FF -23.3 ps, with +59 ps of
+# their setup at SS, +55 ps of setup from the top into the lanes and +43 ps
+# of hold from the lanes into the top. The top's sinks therefore aim 45 ps
+# after the lanes' registers at SS (about 29 ps at FF, at the ratio of the
+# top's own tree), which leaves these +14, +5.5, +10 and +14 ps, and gives
+# the lanes' error stop 45 ps.
+set clock_goal_offset 45.0
 set hold_margin 10
 
 # ROUTING
