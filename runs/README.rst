@@ -123,8 +123,17 @@ top-18  clock tree      -7.8     -37.3    -33  n/a      n/a 1,912.8    top-clock
 top-18  global route    -44.5    -290.6   -22  0        n/a 2,101.1    top-clock-trunk.rst
 top-18  detailed route  -123.0   -3,061   -82  n/a      0   2,101.1    top-clock-trunk.rst
 top-18  sign-off        -123.0   n/a      -81  0        0   n/a        signoff-6.rst
+lane-19 routed repair   +23.9    0.0      +8.2 n/a      0   4,043.6    top-balance.rst
+lane-19 sign-off        +23.9    n/a      +7.2 0        0   3,963.6    top-balance.rst
+top-19  placed          +5.2     0.0      n/a  n/a      n/a 1,746.7    top-balance.rst
+top-19  global route    -39.6    -304.9   -40  0        n/a 2,081.6    top-balance.rst
+top-19  routed repair   -68.7    n/a      -40  n/a      0   n/a        top-balance.rst
+top-19  sign-off        -68.7    n/a      -26  0        0   2,042.6    top-balance.rst
 kit-e1  ECO round 1     -79.1    -1,147   +4.9 n/a      0   4,099.3    kit-eco.rst
 kit-e2  ECO round 2     -27.2    -37.6    +8.1 n/a      0   4,099.7    kit-eco.rst
+kit-e3  ECO round 1     -12.6    -20.3    +8.6 n/a      0   4,044.7    kit-eco.rst
+kit-e3  ECO round 2     +0.2     0.0      +8.6 n/a      0   4,044.7    kit-eco.rst
+kit-e3  sign-off        +0.2     n/a      +8.6 0        0   3,964.7    kit-eco.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -159,4 +168,7 @@ The kit update's views, its banned cells and the banned instances of the
 frozen netlists are in ``kit-update.rst``. Rows kit-e1 and kit-e2 are runs
 kit-eco-1 and kit-eco-2 (``kit-eco.rst``), the kit update ECO on the
 routed lane of commit 2fc7c98 with the updated views, whose own routed
-repair read -16.1 ps (TNS -28.0) and +5.9 ps of hold.
+repair read -16.1 ps (TNS -28.0) and +5.9 ps of hold. Rows kit-e3 are run
+kit-eco-3 on the lane of run lane-19. The second lane-19 rows are its
+repair stage and sign-off made again by the flow with the shared round
+procedures (``flow/eco_round.tcl``), which gave the same figures.
