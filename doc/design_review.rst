@@ -365,10 +365,13 @@ no part in it and read only the requirements and the plan.
        1.4 ps, at 301 ps on its own extraction, and the top's trees go to
        the lanes' mean (``runs/top-clock-trunk.rst``). Routed, the trunk's
        wires gain half their capacitance from their neighbours and the lane
-       pins come at 399 ps, so the cap stays open; the balance on routed
-       parasitics is the next step.
-     - ``make clock-check`` and sign-off's clocks group on runs lane-18
-       and top-18; open
+       pins come at about 390 ps. Since run top-19 every core sink of the
+       top hangs on the trunk below its root, and the repair stage corrects
+       the heads on the routed SPEF, so the top's registers meet the lanes
+       at SS (3.2 ps after the goal) and the sinks spread over 113.8 ps
+       (621.0 to 734.9 ps); the cap stays open (``runs/top-balance.rst``).
+     - ``make clock-check`` (fails on the cap and window) and sign-off's
+       clocks group (passes) on runs lane-19 and top-19; open
    * - g
      - The repair on the routed database was skipped at both levels
        (DRT-1231), and the lane's setup, hold and slew misses rested on it.
@@ -379,11 +382,16 @@ no part in it and read only the requirements and the plan.
        first round's estimates were up to 34 ps optimistic
        (``runs/lane-closure.rst``). On run lane-18 it ended at setup
        +24.8 ps and hold +8.0 ps with no marker, and sign-off's slack and
-       electrical groups pass. At the top its first setup repair stopped on
-       GRT-0703 in the incremental global route (run top-18), and the top
-       skips it until that is understood.
-     - sign-off's slack and electrical groups on run lane-18 (pass); the
-       top's stage is open
+       electrical groups pass. At the top its first setup repair stopped
+       once on GRT-0703 in the incremental global route (run top-18, on
+       lane-18's views); on lane-19's views the same database repaired
+       without it (trial e1), and run top-19 runs the stage at the top with
+       no router marker. At the top the repair judges the nets that it
+       touches on placement estimates, which understate the routed
+       capacitance of the long strip nets by about 25%, so it left the
+       error stop unchanged while reading it as met (``runs/top-balance.rst``).
+     - sign-off's slack and electrical groups on run lane-19 (pass); at the
+       top on run top-19, open
    * - h
      - The lane's port budgets assumed that its registers sit at the top's
        mean clock arrival; lane 7's registers came up to 115 ps later, so
@@ -391,9 +399,10 @@ no part in it and read only the requirements and the plan.
      - serious
      - The lane writes its registers' mean beside its views and the top's
        trees are balanced to it; the derivation of every budget, the hold
-       budgets included, is in the plan (Timing budgets). The routed trunk
-       still puts the lanes about 100 ps after the top, so hold at the
-       ``rslt_`` inputs misses by 80.7 ps at FF on run top-18.
+       budgets included, is in the plan (Timing budgets). With the top's
+       sinks on the trunk (run top-19) the levels meet at SS, and hold at
+       the ``rslt_`` inputs misses by 25.6 ps at FF (80.7 ps on run top-18)
+       through the corners' drift of item r.
      - flat timing at SS and FF and sign-off's slack group at the top;
        open
    * - i
@@ -409,8 +418,11 @@ no part in it and read only the requirements and the plan.
      - The error stop from lane 0's ``stat_error`` through the OR over
        eight lanes to ``issue_ready``'s register missed setup.
      - serious
-     - Not changed. On run top-18 it misses by 123.0 ps, most of it the
-       lanes' late clock from the routed trunk (item f).
+     - The lanes' clock now meets the top's (item f), and the path misses
+       by 68.7 ps on run top-19 (123.0 ps on run top-18): 764 ps in the top,
+       257 ps of it in two x0.2 five-input gates. Run top-20 keeps those
+       gates out of the top's synthesis and puts the top's sinks 45 ps after
+       the lanes'; a register stage would be an RTL change.
      - sign-off's slack group at the top; open
    * - k
      - Lane 7's chain ends reached ``scan_out`` with -50.1 ps of output
@@ -419,9 +431,11 @@ no part in it and read only the requirements and the plan.
      - The trunk now reaches every lane alike, but on run top-18 the lanes'
        chain ends still miss by up to 64.1 ps: the lane's scan outputs took
        the top's 469 ps as their own budget, leaving nothing for the top's
-       two buffers. The lane's scan budgets are raised to 549 ps in run
-       lane-19, which the top has not yet been rebuilt on.
-     - sign-off's slack group and ``make scan-flush``; open
+       two buffers. With the lane's scan budgets at 549 ps (run lane-19) and
+       the levels balanced, output setup passes on run top-19 (+24.3 ps at
+       ``scan_out[17]`` in the flow's timing).
+     - sign-off's slack group on run top-19 (output setup passes) and
+       ``make scan-flush``
    * - l
      - The top's static drop read VDD 6.85% and VSS 9.28% at the lanes'
        own nodes against 2.5%.
@@ -435,8 +449,9 @@ no part in it and read only the requirements and the plan.
      - 46 lane pins and 19 top pins exceeded the 320 ps slew limit.
      - minor
      - The lane's routed repair mends them (none left on run lane-18). The
-       top still has 27 at SS (worst 449.6 ps at lane 7's
-       ``bcast_rd_en[10]``), since its routed repair is skipped.
+       top, with its routed repair running, has 2 at SS on run top-19
+       (354.5 ps at ``place10218/A``, 324.4 ps at lane 3's
+       ``bcast_lit[16]``; 27 on run top-18).
      - sign-off's electrical group; open at the top
    * - n
      - The kit update's 12% more wire capacitance had no measured margin.
@@ -482,6 +497,10 @@ no part in it and read only the requirements and the plan.
        the 20 ps that the ``rslt_`` port buffers allow. ``core_rst_n`` has
        the same short path.
      - serious
-     - Not fixed. Flat timing at FF measures it (hold at ``rslt_`` misses
-       on run top-18 by 80.7 ps, most of it the routed trunk).
-     - ``make flat-timing`` at FF; open
+     - Measured on run top-19: balanced at SS, the lanes' registers come
+       about 37 ps after the top's at FF, and hold at ``rslt_`` misses by
+       25.6 ps there (flat timing -15.0 ps at lane 5's result buffer). Run
+       top-20 aims the top's sinks 45 ps after the lanes' at SS (about
+       29 ps at FF), within the setup slack that the classes of path
+       through the lane boundary keep (``runs/top-balance.rst``).
+     - ``make flat-timing`` at FF and sign-off's hold at FF; open
