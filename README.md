@@ -18,41 +18,52 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 
 The design is **not signed off**. The lane signs off on its own: run
 lane-19 reads **SIGNOFF PASS** at `rrx_lane` (setup +23.9 ps at SS, hold
-+7.2 ps at FF, VSS drop 0.33%, every check passing; `runs/signoff-6.rst`).
-The top is open. Its run top-18, built on the views of the previous lane
-(run lane-18), passes routing, DRC, LVS, the drop check (VDD 0.98%, VSS
-1.64% against 2.5%) and the port buffer check, but misses setup, hold, port
-skew and slew at the lane boundary. Its new clock trunk reaches the eight
-lane pins within 1.4 ps, at 301 ps on its own extraction, and the top's
-registers are balanced to that; routed, the trunk's wires gain half their
-capacitance from their neighbours and the lane pins come at 399 ps, so the
-lanes' registers launch and capture about 100 ps after the top's
-(`runs/top-clock-trunk.rst`). A balance on the routed parasitics is the next
-step, and the top has not yet been rebuilt on run lane-19. The top also
-skips its routed repair, whose first setup repair stopped on GRT-0703 in the
-incremental global route. Every miss stands in `signoff/pending` with its
-figure and cause.
++7.2 ps at FF, VSS drop 0.33%, every check passing; `runs/signoff-6.rst`,
+and again on the flow with the shared repair procedures,
+`runs/top-balance.rst`). The kit-update ECO of that lane reads **SIGNOFF
+PASS** at `rrx_lane-eco` (setup +0.16 ps, hold +8.6 ps, no banned instance;
+`runs/kit-eco.rst`).
 
-These runs were made in separate build folders on the working commits; no
-`make signoff` from one fresh clone has been run on them yet, so
+The top is open. Run top-19, built on run lane-19's views, hangs every core
+clock sink of the top on the trunk below its root and corrects the clock
+heads on the routed parasitics in the repair stage, so the top's registers
+now meet the lanes at SS (3.2 ps from the goal; run top-18 had the lanes
+100 ps late), and the top's routed repair runs again. It passes routing,
+DRC, LVS, the drop check (VDD 0.95%, VSS 1.56% against 2.5%), port skew,
+output setup and the port buffers, and misses three things
+(`runs/top-balance.rst`):
+
+- setup -68.7 ps at SS on lane 0's error stop into `issue_ready`, 764 ps of
+  it in the top, which the routed repair left as it was;
+- hold -25.6 ps at FF on the result ports into the lanes: balanced at SS,
+  the lanes' registers come about 37 ps after the top's at FF;
+- 2 pins over the 320 ps slew limit (354.5 ps worst).
+
+Every miss stands in `signoff/pending` with its figure and cause. The clock
+insertion cap of 595 ps is missed (sinks from 621.0 to 734.9 ps): two trunk
+designs were built, and a third, with wide wires on M6 and M7, is not.
+
+These runs were made with make in the build folder of the working commits;
+no `make signoff` from one fresh clone has been run on them, so
 `runs/signoff.csv` holds the lane's figures of run lane-19 and the top's of
-run top-18.
+run top-19. The top's kit-update ECO was run on run top-19's frozen top
+(`runs/kit-eco.rst`).
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +23.9 ps; top -123.0 ps on 74 endpoints (lane 0's error stop to `issue_ready`); flat across the levels -133.8 ps | lane-19, top-18 |
-| hold at SS and FF | lane +7.2 ps at FF; top -80.7 ps at FF at the lanes' `rslt_` inputs | lane-19, top-18 |
+| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +23.9 ps; top -68.7 ps on 15 endpoints (lane 0's error stop to `issue_ready`); flat across the levels -81.9 ps | lane-19, top-19 |
+| hold at SS and FF | lane +7.2 ps at FF; top -25.6 ps at FF, -10.6 ps at TT at the lanes' `rslt_` inputs | lane-19, top-19 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
 | about 215,000 cells, 32 SRAMs | 219,922 cells at the first synthesis (8 x 26,355 + 9,082); 32 SRAMs | synthesis |
 | lane utilization 48% | 47.17% routed (fill left out) | lane-19 |
-| top channels 12 um at most | 5 um | top-18 |
+| top channels 12 um at most | 5 um | top-19 |
 | SLVT at most 35% of cells per level | lane 1.43%, top 3.60% | lane-18, top-18 |
-| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 607.2 to 745.1 ps across the hierarchy (137.8 ps); lane skew 54.8 ps | lane-18, top-18, lane-19 |
-| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.33%; top VDD 0.98%, VSS 1.64% | lane-19, top-18 |
-| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-19, top-18 |
-| power | lane 36.3 mW, top 297.4 mW on the workload | lane-19, top-18 |
-| kit update margin | the update costs the lane 30.9 ps of setup and 13.8 ps of insertion; the lane keeps 24.8 ps | lane-18 (`make kit-margin`) |
+| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 621.0 to 734.9 ps across the hierarchy (113.8 ps); ctrl_clk within its cap; lane skew 54.8 ps | lane-19, top-19 |
+| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.33%; top VDD 0.95%, VSS 1.56% | lane-19, top-19 |
+| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-19, top-19 |
+| power | lane 36.3 mW, top 297.6 mW on the workload | lane-19, top-19 |
+| kit update | the update costs the frozen lane 41.5 ps of setup and 12.9 ps at its latest register; the ECO lane signs off | kit-eco-3 |
 
 ![Routed top, run top-18: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
