@@ -163,3 +163,39 @@ spread fell from 137.8 ps to 113.8 ps and the flat setup from -133.8 ps to
 Both are addressed in the next run (top-20): the top's sinks aim 45 ps
 after the lanes' registers at SS, five-input x0.2 NOR and NAND gates are
 kept out of the top's synthesis, and the scan enable gets a port buffer.
+
+Run top-20
+----------
+
+Run top-20 rebuilds the top from synthesis with three changes over run
+top-19 (commit dfc6daf):
+
+- The top's sinks aim 45 ps after the lanes' registers at SS
+  (``clock_goal_offset`` in ``flow/rrx_top/setup.tcl``), both at the clock
+  stage and in the routed correction, against the corners' drift.
+- Five-input x0.2 NOR and NAND gates are kept out of the top's synthesis
+  and repair (260 in run top-19's netlist, none now).
+- The scan enable gets a port buffer, so that hold repair reaches the top's
+  scan enables (81 lane chain and scan enable ports buffered).
+
+At the clock stage the goal is 620.5 ps (575.5 ps plus 45 ps); the top's
+registers land at 609.6 ps with two delay buffers, ``ctrl_clk`` at
+615.6 ps, the lane resets at 613.6 to 625.3 ps. Global routing ended with
+no overflow (setup -26.5 ps, hold +6.3 ps at FF on estimates, against
+-39.6 ps and -39.6 ps in run top-19), detailed routing with no marker.
+
+::
+
+   [INFO FLW-0078] lane pins on the routed parasitics at 391.1, 391.6, 396.9,
+                   397.4, 390.4, 391.0, 388.6, 389.1 ps; goal 712.7 ps
+   [INFO FLW-0077] clock_registers: 0 delay buffers added, sinks from 700.5 to 700.5 ps for 712.7 ps
+   [INFO FLW-0077] clock_control: 3 delay buffers added, sinks from 647.0 to 723.4 ps for 712.7 ps
+
+The top's registers came 12.2 ps before the goal, just under the half step
+(12.5 ps) at which the correction adds a buffer, so they sit 33 ps rather
+than 45 ps after the lanes' registers; the lane resets lie at 705.5 to
+732.2 ps. The repair's two rounds ended with no router marker at setup
+-2.5 ps (two issue queue to swizzle checker paths) and hold -11.6 ps at FF
+(``rslt_`` into lane 1) in the flow's timing; lane 0's error stop no longer
+appears among the worst paths. The top's flops read 678.5 to 738.6 ps (mean
+706.4 ps) and ``ctrl_clk``'s 724.5 to 726.0 ps.
