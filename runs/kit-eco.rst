@@ -158,6 +158,42 @@ kit-eco-2 does not come back on this lane: round 1's slew buffers went on
 four short nets. The setup margin is a fraction of a picosecond, since the
 ECO repairs setup with no margin (``flow/kit_eco.tcl``).
 
+The top's ECO on run top-19 (run kit-eco-top-1)
+-----------------------------------------------
+
+The top's kit-update ECO ran on run top-19's frozen top, with the ECO lane
+of run kit-eco-3 under it, in a worktree at commit c275038 (the flow of
+run top-19) whose build folder held run top-19's final database and the
+lane's builds; make ran the ECO's stages there with the frozen databases
+marked as made (``make -o``), on six threads. Figures are the stages' own:
+
+============================= =========== =========== ===========
+figure                        frozen,     round 1     round 2
+                              updated
+                              extraction
+============================= =========== =========== ===========
+setup WNS at SS               -131.0 ps   -87.4 ps    -76.5 ps
+hold WNS at FF                -39.1 ps    -43.1 ps    -43.1 ps
+top flops (min to max)        670.5 to    681.0 to    680.8 to
+                              713.6 ps    723.2 ps    723.1 ps
+============================= =========== =========== ===========
+
+The frozen top of run top-19 reads -68.7 ps of setup and its flops 640.5
+to 681.0 ps, so the update costs it about 60 ps of setup and moves its
+clock about 30 ps later, most of it on the trunk's M6 and M7 wires. No
+banned instance is in the top before or after, and each round's detailed
+routing ended with no marker (1,694 s for round 1).
+
+``signoff run signoff/rrx_top_eco.toml`` on it: frozen (pins, pin order,
+outline) passes, as do routing, LVS, clocks and every check before timing;
+it fails slack (setup -76.5 ps on lane 0's error stop, hold -33.1 ps at FF
+on the result ports, output setup -0.7 ps at ``scan_out[22]``) and
+electrical (6 slew pins at SS, worst 392.1 ps), the misses of the frozen
+top made larger by the update. Power and IR stopped because the
+worktree's build folder had no sign-off report of the ECO lane; see below
+for the rerun. This ECO build is not signed off, and the ECO of run
+top-20's top was not run.
+
 Open
 ----
 

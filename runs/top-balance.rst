@@ -199,3 +199,21 @@ than 45 ps after the lanes' registers; the lane resets lie at 705.5 to
 (``rslt_`` into lane 1) in the flow's timing; lane 0's error stop no longer
 appears among the worst paths. The top's flops read 678.5 to 738.6 ps (mean
 706.4 ps) and ``ctrl_clk``'s 724.5 to 726.0 ps.
+
+Sign-off timing of run top-20 (``make signoff-top``, started from the
+build folder; read from its timing reports while its later groups were
+still running):
+
+============================ ============================ ============================
+figure                       run top-20                   run top-19
+============================ ============================ ============================
+setup at SS                  -2.5 ps (2 paths into the    -68.7 ps (lane 0's error
+                             swizzle checker)             stop)
+hold at SS                   +121.1 ps                    passes
+hold at FF                   -12.2 ps (``rslt_`` into     -25.6 ps (``rslt_`` into
+                             lane 1)                      lane 3)
+slew at SS                   1 pin, 324.4 ps              2 pins, 354.5 ps
+============================ ============================ ============================
+
+The pending rows of the top are brought to these figures. Run top-20's
+whole verdict, its own checks and its kit-update ECO are not on record.

@@ -24,20 +24,18 @@ and again on the flow with the shared repair procedures,
 PASS** at `rrx_lane-eco` (setup +0.16 ps, hold +8.6 ps, no banned instance;
 `runs/kit-eco.rst`).
 
-The top is open. Run top-19, built on run lane-19's views, hangs every core
-clock sink of the top on the trunk below its root and corrects the clock
-heads on the routed parasitics in the repair stage, so the top's registers
-now meet the lanes at SS (3.2 ps from the goal; run top-18 had the lanes
-100 ps late), and the top's routed repair runs again. It passes routing,
-DRC, LVS, the drop check (VDD 0.95%, VSS 1.56% against 2.5%), port skew,
-output setup and the port buffers, and misses three things
-(`runs/top-balance.rst`):
-
-- setup -68.7 ps at SS on lane 0's error stop into `issue_ready`, 764 ps of
-  it in the top, which the routed repair left as it was;
-- hold -25.6 ps at FF on the result ports into the lanes: balanced at SS,
-  the lanes' registers come about 37 ps after the top's at FF;
-- 2 pins over the 320 ps slew limit (354.5 ps worst).
+The top is open but close. Run top-20, built on run lane-19's views, hangs
+every core clock sink of the top on the trunk below its root, corrects the
+clock heads on the routed parasitics in the repair stage, aims the top's
+sinks after the lanes' against the corners' drift, and runs the top's
+routed repair (`runs/top-balance.rst`). Its sign-off timing reads setup
+-2.5 ps at SS (two issue-queue paths into the swizzle checker; lane 0's
+error stop, -68.7 ps on run top-19 and -123.0 ps on run top-18, is met),
+hold -12.2 ps at FF on the result ports into lane 1 (SS passes), and one
+pin 4.4 ps over the slew limit. Run top-19, the run before it, passed
+routing, DRC, LVS, the drop check (VDD 0.95%, VSS 1.56%), port skew, output
+setup and the port buffers; run top-20's whole sign-off was still running
+when these figures were taken.
 
 Every miss stands in `signoff/pending` with its figure and cause. The clock
 insertion cap of 595 ps is missed (sinks from 621.0 to 734.9 ps): two trunk
@@ -51,8 +49,8 @@ run top-19. The top's kit-update ECO was run on run top-19's frozen top
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +23.9 ps; top -68.7 ps on 15 endpoints (lane 0's error stop to `issue_ready`); flat across the levels -81.9 ps | lane-19, top-19 |
-| hold at SS and FF | lane +7.2 ps at FF; top -25.6 ps at FF, -10.6 ps at TT at the lanes' `rslt_` inputs | lane-19, top-19 |
+| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +23.9 ps; top -2.5 ps (issue queue into the swizzle checker; -68.7 ps on top-19's error stop); flat across the levels -81.9 ps on top-19 | lane-19, top-20, top-19 |
+| hold at SS and FF | lane +7.2 ps at FF; top -12.2 ps at FF at the lanes' `rslt_` inputs, SS passes (-25.6 ps at FF on top-19) | lane-19, top-20 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
 | about 215,000 cells, 32 SRAMs | 219,922 cells at the first synthesis (8 x 26,355 + 9,082); 32 SRAMs | synthesis |
@@ -65,7 +63,7 @@ run top-19. The top's kit-update ECO was run on run top-19's frozen top
 | power | lane 36.3 mW, top 297.6 mW on the workload | lane-19, top-19 |
 | kit update | the update costs the frozen lane 41.5 ps of setup and 12.9 ps at its latest register; the ECO lane signs off | kit-eco-3 |
 
-![Routed top, run top-18: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
+![Routed top, run top-20: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
 The lane's clock tree and the top's trunk are described in `doc/plan.rst`
 (Clock trees as built). The benches cover 100% of the RTL's lines and branches
