@@ -189,14 +189,16 @@ outline) passes, as do routing, LVS, clocks and every check before timing;
 it fails slack (setup -76.5 ps on lane 0's error stop, hold -33.1 ps at FF
 on the result ports, output setup -0.7 ps at ``scan_out[22]``) and
 electrical (6 slew pins at SS, worst 392.1 ps), the misses of the frozen
-top made larger by the update. Power and IR stopped because the
-worktree's build folder had no sign-off report of the ECO lane; see below
-for the rerun. This ECO build is not signed off, and the ECO of run
-top-20's top was not run.
+top made larger by the update. Power and IR stopped with an error because
+the worktree's build folder had no sign-off report of the ECO lane (a
+fault of that folder, not of the command); they were not run again. This
+ECO build is not signed off, and the ECO of run top-20's top was not run.
 
 Open
 ----
 
+- The top's ECO build (on run top-19) misses setup, hold, output setup and
+  slew, and its power and IR checks were not run to the end.
 - Run kit-eco-2's slew and setup misses were on lane-16's layout; on
   lane-19 (run kit-eco-3) they did not recur, and the ECO's repair did not
   change (no fanout cap or wire length limit was added).
