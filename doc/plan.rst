@@ -489,6 +489,17 @@ chain until its sinks reach the lane pins' routed mean plus the lanes' mean
 (``clock_tree_correct`` in ``flow/rrx_top/cts.tcl``). It only adds delay, so
 the clock stage aims each head at or just below its goal.
 
+Balanced at SS, the two levels drift apart at FF: the lane's tree has long
+M5 wires, whose delay is the same at every corner, while the top's heads,
+delay buffers and tree are cells, which speed up, so the lanes' registers
+come about 37 ps after the top's at FF (run top-19, where the result ports'
+hold read -25.6 ps). The top's sinks therefore aim 45 ps after the lanes'
+registers at SS (``clock_goal_offset``), which the setup slack of the paths
+across the lane boundary allows (+55 to +59 ps on run top-19). In run
+top-20 the top's registers landed 33 ps after, since the correction adds a
+buffer only from half a step, and the result ports' hold read -12.2 ps at
+FF.
+
 The specification's 595 ps cap is not met by this plan: the lane's own tree
 reaches its latest register about 320 ps after its pin (70 ps after its
 mean), and the routed trunk takes about 400 ps to the lane pins. Meeting the
