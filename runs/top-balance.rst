@@ -200,9 +200,10 @@ than 45 ps after the lanes' registers; the lane resets lie at 705.5 to
 appears among the worst paths. The top's flops read 678.5 to 738.6 ps (mean
 706.4 ps) and ``ctrl_clk``'s 724.5 to 726.0 ps.
 
-Sign-off timing of run top-20 (``make signoff-top``, started from the
-build folder; read from its timing reports while its later groups were
-still running):
+Sign-off of run top-20 (``make signoff-top``, signoff 1.6d, ``--record``),
+read while its clocks, IR and DRC groups were still running: slack and
+electrical read OPEN, every miss under a pending row of run top-19, and
+every group before them passes:
 
 ============================ ============================ ============================
 figure                       run top-20                   run top-19
@@ -210,8 +211,9 @@ figure                       run top-20                   run top-19
 setup at SS                  -2.5 ps (2 paths into the    -68.7 ps (lane 0's error
                              swizzle checker)             stop)
 hold at SS                   +121.1 ps                    passes
-hold at FF                   -12.2 ps (``rslt_`` into     -25.6 ps (``rslt_`` into
-                             lane 1)                      lane 3)
+hold at FF                   -12.2 ps on 65 endpoints     -25.6 ps on 146 endpoints
+                             (``rslt_`` into lane 1)      (``rslt_`` into lane 3)
+hold at TT                   passes                       -10.6 ps on 88 endpoints
 slew at SS                   1 pin, 324.4 ps              2 pins, 354.5 ps
 ============================ ============================ ============================
 
