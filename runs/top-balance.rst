@@ -200,10 +200,14 @@ than 45 ps after the lanes' registers; the lane resets lie at 705.5 to
 appears among the worst paths. The top's flops read 678.5 to 738.6 ps (mean
 706.4 ps) and ``ctrl_clk``'s 724.5 to 726.0 ps.
 
-Sign-off of run top-20 (``make signoff-top``, signoff 1.6d, ``--record``),
-read while its clocks, IR and DRC groups were still running: slack and
-electrical read OPEN, every miss under a pending row of run top-19, and
-every group before them passes:
+Sign-off of run top-20 (``make signoff-top``, signoff 1.6d, ``--record``)::
+
+   SIGNOFF OPEN rrx_top (not signed off): 27 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Every miss stands under a pending row; routing, DRC, LVS, clocks (port
+skew included), levels and the drop check (VDD 0.95%, VSS 1.56%) pass, and
+power reads 297.7 mW:
 
 ============================ ============================ ============================
 figure                       run top-20                   run top-19
@@ -218,4 +222,4 @@ slew at SS                   1 pin, 324.4 ps              2 pins, 354.5 ps
 ============================ ============================ ============================
 
 The pending rows of the top are brought to these figures. Run top-20's
-whole verdict, its own checks and its kit-update ECO are not on record.
+own checks (flat timing, clock check) and its kit-update ECO were not run.

@@ -32,10 +32,10 @@ routed repair (`runs/top-balance.rst`). Its sign-off timing reads setup
 -2.5 ps at SS (two issue-queue paths into the swizzle checker; lane 0's
 error stop, -68.7 ps on run top-19 and -123.0 ps on run top-18, is met),
 hold -12.2 ps at FF on the result ports into lane 1 (SS passes), and one
-pin 4.4 ps over the slew limit. Run top-19, the run before it, passed
-routing, DRC, LVS, the drop check (VDD 0.95%, VSS 1.56%), port skew, output
-setup and the port buffers; run top-20's whole sign-off was still running
-when these figures were taken.
+pin 4.4 ps over the slew limit. Its sign-off reads **SIGNOFF OPEN** at
+`rrx_top` (27 checks passed, slack and electrical open, every miss listed):
+routing, DRC, LVS, clocks with port skew, the drop check (VDD 0.95%, VSS
+1.56%), output setup and the port buffers pass.
 
 Every miss stands in `signoff/pending` with its figure and cause. The clock
 insertion cap of 595 ps is missed (sinks from 621.0 to 734.9 ps): two trunk
@@ -44,7 +44,7 @@ designs were built, and a third, with wide wires on M6 and M7, is not.
 These runs were made with make in the build folder of the working commits;
 no `make signoff` from one fresh clone has been run on them, so
 `runs/signoff.csv` holds the lane's figures of run lane-19 and the top's of
-run top-19. The top's kit-update ECO was run on run top-19's frozen top
+run top-20. The top's kit-update ECO was run on run top-19's frozen top
 (`runs/kit-eco.rst`).
 
 | target (specification) | measured | run |
@@ -58,9 +58,9 @@ run top-19. The top's kit-update ECO was run on run top-19's frozen top
 | top channels 12 um at most | 5 um | top-19 |
 | SLVT at most 35% of cells per level | lane 1.43%, top 3.60% | lane-18, top-18 |
 | insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 621.0 to 734.9 ps across the hierarchy (113.8 ps); ctrl_clk within its cap; lane skew 54.8 ps | lane-19, top-19 |
-| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.33%; top VDD 0.95%, VSS 1.56% | lane-19, top-19 |
-| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-19, top-19 |
-| power | lane 36.3 mW, top 297.6 mW on the workload | lane-19, top-19 |
+| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.33%; top VDD 0.95%, VSS 1.56% | lane-19, top-20 |
+| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-19, top-20 |
+| power | lane 36.3 mW, top 297.7 mW on the workload | lane-19, top-20 |
 | kit update | the update costs the frozen lane 41.5 ps of setup and 12.9 ps at its latest register; the ECO lane signs off | kit-eco-3 |
 
 ![Routed top, run top-20: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
