@@ -35,10 +35,13 @@ if {[file exists flow/$design/cts.tcl]} {
 # extracts again. The nets that it changes are timed on placement estimates
 # until they are routed, and those came out up to 34 ps optimistic on the
 # lane's worst path (run lane-17: +19.5 ps estimated, -14.8 ps extracted),
-# so a second round repairs what the first one's routes left.
+# so a second round repairs what the first one's routes left. At the top,
+# two rounds left two endpoints 2.5 ps short and one pin over the slew limit
+# on nets that the second round had judged on estimates (run top-20), so a
+# third round runs where the second one leaves a miss.
 keep_through_nets
 define_process_corner -ext_model_index 0 X
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   utl::info FLW 62 "repair round $round"
   set snapshot [eco_snapshot]
 
@@ -65,9 +68,13 @@ for {set round 1} {$round <= 2} {incr round} {
   # crashed the resizer (signal 11 in Resizer::stitchTrees, run lane-19).
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
+  # Port buffers, which the repair may not touch, take slower hold cells
+  # where the slow corner's setup keeps 5 ps (flow/eco_round.tcl).
+  set stepped [fix_hold_at_port_buffers $eco_hold_margin 5 $port_buffer_hold_ladder]
   fix_hold_at_endpoints $eco_hold_margin eco_hold
 
   eco_legalise $snapshot
+  eco_fix_places $stepped
   set cleared [eco_clear_wires $snapshot]
   global_route -end_incremental -allow_congestion
   eco_route $build/reports/9_eco.drc.rpt $cleared

@@ -5,7 +5,8 @@
 # the wires of changed nets, and the incremental detailed route with its
 # marker check. Each round runs them in this order:
 #   eco_snapshot, [global_route -start_incremental, edits, repair],
-#   fix_hold_at_endpoints, eco_legalise, eco_clear_wires,
+#   fix_hold_at_endpoints, fix_hold_at_port_buffers, eco_legalise,
+#   eco_fix_places, eco_clear_wires,
 #   global_route -end_incremental, eco_route.
 
 # PARASITICS
@@ -88,6 +89,101 @@ proc fix_hold_at_endpoints {margin prefix} {
     if {!$count} break
   }
   utl::info FLW 54 "$inserted hold cells in front of endpoints, [dict size $skipped] endpoints left without one"
+}
+
+# HOLD AT PORT BUFFERS
+# Each operand and result port has a buffer of its own above its lane pin,
+# kept from repair with both of its nets, so an endpoint behind one cannot
+# get a cell in front of it (RSZ-3017 on 118 lane result pins, run top-20).
+# Where such an endpoint misses hold by the margin, its buffer steps to the
+# next cell of the ladder, slower hold cells in order, one step a pass. A
+# step that leaves the endpoint less than FLOOR of setup slack at the slow
+# corner is taken back, and the buffer stays where it was: the result pins'
+# window between hold at FF and setup at SS is about 50 ps (run top-20:
+# -9.6 ps and +38.9 ps at lane 0's rslt_data[61]). A buffer that grows
+# wider leaves its fixed place to legalisation, and eco_fix_places fixes it
+# again. Returns the buffers that changed.
+# The ladder is ordered by the hold that each cell gives at lane 0's
+# rslt_data[61] on run top-20's routed database (hold at FF, setup at SS):
+# HB2xp67_L -9.6/+38.9 ps, HB2xp67_R -5.5/+27.0, HB3xp67_L -1.3/+25.8,
+# HB4xp67_L +8.0/+11.5, HB4xp67_R +16.0/-11.1. HB3xp67_R (+4.7/+9.1) gives
+# less of both than HB4xp67_L and is left out.
+set port_buffer_hold_ladder {
+  HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_R
+}
+
+proc swap_port_buffer {inst cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 88 "no cell $cell for the port buffers' hold ladder"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch 1
+}
+
+proc fix_hold_at_port_buffers {margin floor ladder} {
+  set block [ord::get_db_block]
+  set changed {}
+  set stuck {}
+  set placed {}
+  for {set pass 0} {$pass < [llength $ladder]} {incr pass} {
+    set steps {}
+    foreach pin [all_registers -data_pins] {
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold >= $margin} continue
+      set name [get_full_name $pin]
+      if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} continue
+      # The database keeps the bus brackets of hierarchical names escaped.
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm $term_name] getNet]
+      if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+      set driver NULL
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+      }
+      if {$driver eq "NULL" || ![$driver isDoNotTouch] || [dict exists $stuck [$driver getName]]} continue
+      set step [lsearch -exact $ladder [[$driver getMaster] getName]]
+      if {$step < 0 || $step + 1 >= [llength $ladder]} {
+        dict set stuck [$driver getName] 1
+        continue
+      }
+      dict set steps $driver [list $pin [lindex $ladder $step] [lindex $ladder [expr {$step + 1}]]]
+    }
+    if {![dict size $steps]} break
+    dict for {driver step} $steps {
+      swap_port_buffer $driver [lindex $step 2]
+    }
+    set taken 0
+    dict for {driver step} $steps {
+      lassign $step pin from to
+      if {[get_property $pin slack_max] < $floor} {
+        swap_port_buffer $driver $from
+        dict set stuck [$driver getName] 1
+        continue
+      }
+      incr taken
+      dict set changed $driver 1
+      if {[[$driver getMaster] getWidth] > [[[ord::get_db] findMaster [lindex $ladder 0]] getWidth] \
+            && [$driver getPlacementStatus] eq "FIRM"} {
+        $driver setPlacementStatus PLACED
+      }
+    }
+    if {!$taken} break
+  }
+  utl::info FLW 89 "[dict size $changed] port buffers stepped to slower hold cells, [dict size $stuck] stopped by the setup floor or the ladder's end"
+  return [dict keys $changed]
+}
+
+proc eco_fix_places {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # LEGALISATION
