@@ -105,6 +105,18 @@ set_routing_layers -signal M2-$max_route_layer -clock $clock_route_layers
 set_global_routing_layer_adjustment M2-$max_route_layer $route_adjustment
 global_route -start_incremental -allow_congestion
 
+# CLOCK HEADS
+# The update moves the lane's registers' clock (12.9 ps later at the lane's
+# latest register, run kit-eco-3), so a level with its own routed
+# correction (flow/rrx_top/cts.tcl) brings its clock heads to the goal of
+# the lane's ECO views in the first round. It adds delay only.
+if {$round == 1 && [file exists flow/$design/cts.tcl]} {
+  source flow/$design/cts.tcl
+  if {[info procs clock_tree_correct] ne ""} {
+    clock_tree_correct
+  }
+}
+
 # BANNED CELLS
 # Allowed masters are those that the updated Liberty still holds.
 set masters {}
@@ -222,14 +234,19 @@ utl::info FLW 84 "$swapped banned cells swapped for another Vt, $split replaced 
 # REPAIR
 # Setup repair keeps every buffer, as in the routing stage: a removal during
 # the incremental route broke the router's net bookkeeping at the top.
+# The nets that a round changes are timed on placement estimates until they
+# are routed; with no margin, the lane's ECO ended at +0.16 ps (run
+# kit-eco-3), so setup is repaired with the repair stage's 25 ps.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$route_setup_repair_args
+repair_timing -setup -setup_margin 25 -repair_tns 100 {*}$route_setup_repair_args
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # HOLD CELLS, LEGALISATION, WIRES AND ROUTE (flow/eco_round.tcl)
+set stepped [fix_hold_at_port_buffers $eco_hold_margin 5 $port_buffer_hold_ladder]
 fix_hold_at_endpoints $eco_hold_margin ${prefix}_hold
 
 eco_legalise $snapshot
+eco_fix_places $stepped
 set cleared [eco_clear_wires $snapshot]
 global_route -end_incremental -allow_congestion
 eco_route $build/reports/$stage.drc.rpt $cleared

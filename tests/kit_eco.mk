@@ -7,9 +7,10 @@
 .PHONY: eco-lane eco-top signoff-eco-lane signoff-eco-top handoff handoff-frozen handoff-eco
 
 ECO_THREADS ?= 4
-ECO_INPUTS = flow/kit_update.tcl flow/eco_round.tcl flow/platform.tcl flow/common.tcl $(KIT_UPDATE)/banned_cells.txt
+ECO_INPUTS = flow/kit_update.tcl flow/eco_round.tcl flow/platform.tcl flow/common.tcl $(KIT_UPDATE)/banned_cells.txt \
+	$(wildcard flow/$*/cts.tcl)
 
-eco_settings = BLOCK=$* FLOW_TRIAL=flow/kit_update.tcl FLOW_BUILD=build/eco/$* ECO_THREADS=$(ECO_THREADS) ECO_ROUNDS=2
+eco_settings = BLOCK=$* FLOW_TRIAL=flow/kit_update.tcl FLOW_BUILD=build/eco/$* ECO_THREADS=$(ECO_THREADS) ECO_ROUNDS=3
 eco_run = start=$$(date +%s); $(eco_settings) $(1) > build/eco/$*/$(2).log 2>&1 || { tail -40 build/eco/$*/$(2).log; exit 1; }; \
 	echo "eco $* $(2): $$(( $$(date +%s) - start )) s"
 eco_query = $(shell echo 'source flow/platform.tcl; source flow/$(1)/setup.tcl; source flow/kit_update.tcl; puts "$(2)"' | tclsh)
@@ -26,13 +27,18 @@ build/eco/%/start.spef: build/%/final.odb $(KIT_UPDATE)/banned_cells.txt scripts
 	BLOCK=$* RULES_NAME=start RULES=$(KIT_UPDATE)/rcx_patterns.rules REPORTS=build/eco/$* \
 		$(OPENROAD) scripts/kit_margin.tcl > build/eco/$*/start.log 2>&1 || { tail -20 build/eco/$*/start.log; exit 1; }
 
-# Two rounds: the first repairs on the frozen extraction and placement
-# estimates for what it changes, the second on the first one's extraction.
-build/eco/%/9_eco_1.odb: build/eco/%/start.spef flow/kit_eco.tcl flow/%/setup.tcl $(ECO_INPUTS)
+# Three rounds: the first repairs on the frozen extraction and placement
+# estimates for what it changes, each later one on the round before's
+# extraction, as in the repair stage (flow/eco.tcl).
+.SECONDEXPANSION:
+build/eco/%/9_eco_1.odb: build/eco/%/start.spef flow/kit_eco.tcl flow/%/setup.tcl $$(ECO_INPUTS)
 	$(call eco_run,ECO_ROUND=1 $(OPENROAD) flow/kit_eco.tcl,9_eco_1)
 
-build/eco/%/9_eco.odb: build/eco/%/9_eco_1.odb
-	$(call eco_run,ECO_ROUND=2 $(OPENROAD) flow/kit_eco.tcl,9_eco)
+build/eco/%/9_eco_2.odb: build/eco/%/9_eco_1.odb
+	$(call eco_run,ECO_ROUND=2 $(OPENROAD) flow/kit_eco.tcl,9_eco_2)
+
+build/eco/%/9_eco.odb: build/eco/%/9_eco_2.odb
+	$(call eco_run,ECO_ROUND=3 $(OPENROAD) flow/kit_eco.tcl,9_eco)
 
 build/eco/%/final.odb: build/eco/%/9_eco.odb flow/finish.tcl
 	$(call eco_run,$(OPENROAD) flow/finish.tcl,final)
