@@ -1,5 +1,10 @@
 source flow/platform.tcl
 sta::set_thread_count 1
+# LIB_DIR names another folder of the cells' Liberty, such as the kit
+# update's (tests/kit_eco.mk); the SRAM's view stays the kit's.
+if {[info exists ::env(LIB_DIR)] && $::env(LIB_DIR) ne ""} {
+  set lib_dir $::env(LIB_DIR)
+}
 
 set mode $::env(MODE)
 set corner $::env(CORNER)

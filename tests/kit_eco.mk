@@ -4,7 +4,7 @@
 # flow's own finish and view scripts serve the ECO build unchanged: they run
 # with flow/kit_update.tcl as their setting file and build/eco/LEVEL as
 # their folder (FLOW_TRIAL and FLOW_BUILD of flow/common.tcl).
-.PHONY: eco-lane eco-top signoff-eco-lane signoff-eco-top handoff handoff-frozen handoff-eco
+.PHONY: eco-lane eco-top signoff-eco-lane signoff-eco-top own-signoff-checks-eco handoff handoff-frozen handoff-eco
 
 ECO_THREADS ?= 4
 ECO_INPUTS = flow/kit_update.tcl flow/eco_round.tcl flow/platform.tcl flow/common.tcl $(KIT_UPDATE)/banned_cells.txt \
@@ -62,14 +62,36 @@ build/eco/%/final.gds: build/eco/%/final.odb
 		-r $(FLOW_HOME)/util/def2stream.py > build/eco/$*/gds.log 2>&1 || { tail -20 build/eco/$*/gds.log; exit 1; }
 
 # SIGN-OFF
-# make signoff takes the ECO builds after the frozen ones.
-signoff: signoff-eco-lane signoff-eco-top
+# make signoff takes the ECO builds after the frozen ones, then the
+# project's own checks on the ECO build.
+signoff: signoff-eco-lane signoff-eco-top own-signoff-checks-eco
 
 signoff-eco-lane: build/eco/rrx_lane/final.odb build/eco/rrx_lane/final.gds
 	signoff run signoff/rrx_lane_eco.toml -j 8 --record --out build/signoff/rrx_lane_eco
 
 signoff-eco-top: build/eco/rrx_top/final.odb build/eco/rrx_top/final.gds build/eco/rrx_lane/abstract.lef
 	signoff run signoff/rrx_top_eco.toml -j 12 --record --out build/signoff/rrx_top_eco
+
+# OWN CHECKS OF THE ECO BUILD
+# The frozen build's own checks on the ECO build: the floorplan checks, no
+# banned instance, the scan flush of the ECO netlists, and flat timing, the
+# clock window and the SLVT share on the ECO sign-off runs, timed with the
+# updated Liberty (its sequential views copied as for the frozen build).
+# Their outputs go to folders of their own.
+ECO_OWN_SETTINGS = OWN_LANE_OUT=build/signoff/rrx_lane_eco OWN_TOP_OUT=build/signoff/rrx_top_eco \
+	OWN_KIT_LIB=$(KIT_UPDATE)/lib/NLDM OWN_LIB_DIR=$(KIT_UPDATE)/lib/NLDM OWN_LIBERTY=build/owncheck/eco/liberty \
+	OWN_FLAT=build/owncheck/eco/flat OWN_CLOCK=build/owncheck/eco/clock \
+	OWN_VT_ODBS="build/eco/rrx_lane/final.odb build/eco/rrx_top/final.odb"
+
+own-signoff-checks-eco: build/eco/rrx_lane/final.odb build/eco/rrx_top/final.odb
+	BLOCK=rrx_lane ODB=build/eco/rrx_lane/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	BLOCK=rrx_top ODB=build/eco/rrx_top/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@failed=; \
+	$(MAKE) --no-print-directory check-banned BANNED_NETLISTS="build/eco/rrx_lane/final.v build/eco/rrx_top/final.v" || failed="$$failed check-banned"; \
+	$(MAKE) --no-print-directory scan-flush SCAN_OUT=build/scansim/eco LANE_NETLIST=build/eco/rrx_lane/final.v \
+		TOP_NETLIST=build/eco/rrx_top/final.v || failed="$$failed scan-flush"; \
+	$(MAKE) --no-print-directory -f tests/own_checks.mk own-checks $(ECO_OWN_SETTINGS) || failed="$$failed own-checks"; \
+	[ -z "$$failed" ] || { echo "own checks of the ECO build failed:$$failed"; exit 1; }
 
 # HAND-OFF
 # GDS, netlist, SPEF, the SDC of each mode, the pin order and, for the lane,

@@ -15,6 +15,8 @@ OWN_VT_ODBS ?= build/rrx_lane/final.odb build/rrx_top/final.odb
 OWN_BUILD := build/owncheck
 OWN_STA := sta -no_init -exit
 OWN_OPENROAD := openroad -no_init -exit
+# The Liberty folder of the cells; empty for the kit's own (flow/platform.tcl).
+OWN_LIB_DIR ?=
 
 # Every check runs, and the target fails if any of them fails.
 own-checks:
@@ -50,7 +52,7 @@ flat-timing: $(OWN_SEQ_LIBS)
 	@cd $(OWN_FLAT) && rm -rf $(OWN_RUNS) $(addsuffix .log,$(OWN_RUNS)) $(addsuffix .rc,$(OWN_RUNS))
 	@start=$$(date +%s); printf '%s\n' $(OWN_RUNS) | xargs -P 4 -n 1 sh -c \
 		'MODE=$${1%-*} CORNER=$${1#*-} REPORTS=$(OWN_FLAT)/$$1 LANE_OUT=$(OWN_LANE_OUT) TOP_OUT=$(OWN_TOP_OUT) \
-		SPEF_NAMES="$(OWN_SPEF_NAMES)" SEQ_LIBERTY=$(OWN_SEQ_DIR) EXTRA_CONSTRAINTS=$(OWN_FLAT_CASE) $(OWN_STA) scripts/flat_timing.tcl > $(OWN_FLAT)/$$1.log 2>&1; \
+		SPEF_NAMES="$(OWN_SPEF_NAMES)" SEQ_LIBERTY=$(OWN_SEQ_DIR) LIB_DIR=$(OWN_LIB_DIR) EXTRA_CONSTRAINTS=$(OWN_FLAT_CASE) $(OWN_STA) scripts/flat_timing.tcl > $(OWN_FLAT)/$$1.log 2>&1; \
 		echo $$? > $(OWN_FLAT)/$$1.rc' sh; \
 		echo "flat timing: $$(( $$(date +%s) - start )) s, logs and paths in $(OWN_FLAT)"
 	@failed=0; for run in $(OWN_RUNS); do \
@@ -66,7 +68,7 @@ OWN_CLOCK_CASE ?=
 clock-check: $(OWN_SEQ_LIBS)
 	@mkdir -p $(OWN_CLOCK)
 	@start=$$(date +%s); MODE=func CORNER=slow REPORTS=$(OWN_CLOCK) LANE_OUT=$(OWN_LANE_OUT) TOP_OUT=$(OWN_TOP_OUT) \
-		SPEF_NAMES="$(OWN_SPEF_NAMES)" SEQ_LIBERTY=$(OWN_SEQ_DIR) EXTRA_CONSTRAINTS=$(OWN_CLOCK_CASE) $(OWN_STA) scripts/clock_check.tcl > $(OWN_CLOCK)/clock_check.log 2>&1; \
+		SPEF_NAMES="$(OWN_SPEF_NAMES)" SEQ_LIBERTY=$(OWN_SEQ_DIR) LIB_DIR=$(OWN_LIB_DIR) EXTRA_CONSTRAINTS=$(OWN_CLOCK_CASE) $(OWN_STA) scripts/clock_check.tcl > $(OWN_CLOCK)/clock_check.log 2>&1; \
 		status=$$?; tail -n +7 $(OWN_CLOCK)/clock_check.log; \
 		echo "clock check: $$(( $$(date +%s) - start )) s"; exit $$status
 

@@ -6,6 +6,7 @@ TOP_NETLIST ?= build/rrx_top/final.v
 SCAN_SEED ?= 1
 SCAN_EN_OFFSET_PS ?= 400
 SCAN_MODELS := build/scansim/cells.v
+SCAN_OUT ?= build/scansim
 SCAN_RUN = SCAN_SEED=$(SCAN_SEED) SCAN_EN_OFFSET_PS=$(SCAN_EN_OFFSET_PS) tests/scan/flush.sh
 
 .PHONY: scan-flush scan-flush-lane scan-flush-top test-scan-flush-check scan-dev-netlists \
@@ -14,8 +15,8 @@ SCAN_RUN = SCAN_SEED=$(SCAN_SEED) SCAN_EN_OFFSET_PS=$(SCAN_EN_OFFSET_PS) tests/s
 # One level after the other, since each build takes four threads.
 scan-flush: $(SCAN_MODELS)
 	status=0; \
-	$(SCAN_RUN) lane build/scansim/lane $(LANE_NETLIST) || status=1; \
-	$(SCAN_RUN) top build/scansim/top $(TOP_NETLIST) $(LANE_NETLIST) || status=1; \
+	$(SCAN_RUN) lane $(SCAN_OUT)/lane $(LANE_NETLIST) || status=1; \
+	$(SCAN_RUN) top $(SCAN_OUT)/top $(TOP_NETLIST) $(LANE_NETLIST) || status=1; \
 	exit $$status
 
 scan-flush-lane: $(SCAN_MODELS)
