@@ -70,11 +70,10 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -hold -hold_margin $eco_hold_margin
   # Port buffers, which the repair may not touch, take slower hold cells
   # where the slow corner's setup keeps 5 ps (flow/eco_round.tcl).
-  set stepped [fix_hold_at_port_buffers $eco_hold_margin 5 $port_buffer_hold_ladder]
+  fix_hold_at_port_buffers $eco_hold_margin 5 $port_buffer_hold_ladder
   fix_hold_at_endpoints $eco_hold_margin eco_hold
 
   eco_legalise $snapshot
-  eco_fix_places $stepped
   set cleared [eco_clear_wires $snapshot]
   global_route -end_incremental -allow_congestion
   eco_route $build/reports/9_eco.drc.rpt $cleared

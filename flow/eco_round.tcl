@@ -5,8 +5,8 @@
 # the wires of changed nets, and the incremental detailed route with its
 # marker check. Each round runs them in this order:
 #   eco_snapshot, [global_route -start_incremental, edits, repair],
-#   fix_hold_at_endpoints, fix_hold_at_port_buffers, eco_legalise,
-#   eco_fix_places, eco_clear_wires,
+#   fix_hold_at_port_buffers, fix_hold_at_endpoints, eco_legalise,
+#   eco_clear_wires,
 #   global_route -end_incremental, eco_route.
 
 # PARASITICS
@@ -100,9 +100,11 @@ proc fix_hold_at_endpoints {margin prefix} {
 # step that leaves the endpoint less than FLOOR of setup slack at the slow
 # corner is taken back, and the buffer stays where it was: the result pins'
 # window between hold at FF and setup at SS is about 50 ps (run top-20:
-# -9.6 ps and +38.9 ps at lane 0's rslt_data[61]). A buffer that grows
-# wider leaves its fixed place to legalisation, and eco_fix_places fixes it
-# again. Returns the buffers that changed.
+# -9.6 ps and +38.9 ps at lane 0's rslt_data[61]).
+# The buffers stay fixed. The legaliser stopped on a movable cell in the
+# rows above the lanes (a range check, index 805 of 112, trial t21), so a
+# wider cell takes free sites near its place (port_buffer_room), or the
+# buffer keeps its cell.
 # The ladder is ordered by the hold that each cell gives at lane 0's
 # rslt_data[61] on run top-20's routed database (hold at FF, setup at SS):
 # HB2xp67_L -9.6/+38.9 ps, HB2xp67_R -5.5/+27.0, HB3xp67_L -1.3/+25.8,
@@ -111,6 +113,69 @@ proc fix_hold_at_endpoints {margin prefix} {
 set port_buffer_hold_ladder {
   HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   HB4xp67_ASAP7_75t_R
+}
+
+# The cells of each row that holds a kept buffer: {y {inst {x0 x1}}}.
+proc port_buffer_rows {} {
+  set block [ord::get_db_block]
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      dict set ys [[$inst getBBox] yMin] 1
+    }
+  }
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $ys [$box yMin]]} continue
+    dict set rows [$box yMin] $inst [list [$box xMin] [$box xMax]]
+  }
+  return $rows
+}
+
+# The place {x y orient} nearest its own at which INST, grown to WIDTH,
+# overlaps no other cell and stays inside a row: in its own row or the next
+# row of kept buffers to the north or south, within 80 sites east or west;
+# empty if there is none.
+proc port_buffer_room {rows inst width} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set height [$box getDY]
+  set grow [expr {$width - ([$box xMax] - $x0)}]
+  set candidates {}
+  foreach row [[ord::get_db_block] getRows] {
+    set bbox [$row getBBox]
+    set y [$bbox yMin]
+    if {abs($y - $y0) > $height || ![dict exists $rows $y]} continue
+    if {[$bbox xMin] > $x0 || $x0 >= [$bbox xMax]} continue
+    set site [$row getSpacing]
+    for {set x [expr {$x0 - $grow - 80 * $site}]} {$x <= $x0 + 80 * $site} {incr x $site} {
+      if {$x < [$bbox xMin] || $x + $width > [$bbox xMax]} continue
+      set cost [expr {abs($x - $x0) + ($y == $y0 ? 0 : 10 * $height)}]
+      lappend candidates [list $cost $x $y [$row getOrient]]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost x y orient
+    set x1 [expr {$x + $width}]
+    set free 1
+    dict for {other span} [dict get $rows $y] {
+      if {$other eq $inst} continue
+      if {[lindex $span 0] < $x1 && $x < [lindex $span 1]} { set free 0; break }
+    }
+    if {$free} { return [list $x $y $orient] }
+  }
+  return ""
+}
+
+# A fixed cell takes a new place only while it is unfixed.
+proc place_port_buffer {inst x y orient} {
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
 }
 
 proc swap_port_buffer {inst cell} {
@@ -125,9 +190,10 @@ proc swap_port_buffer {inst cell} {
 
 proc fix_hold_at_port_buffers {margin floor ladder} {
   set block [ord::get_db_block]
+  set rows [port_buffer_rows]
   set changed {}
   set stuck {}
-  set placed {}
+  set blocked 0
   for {set pass 0} {$pass < [llength $ladder]} {incr pass} {
     set steps {}
     foreach pin [all_registers -data_pins] {
@@ -156,34 +222,44 @@ proc fix_hold_at_port_buffers {margin floor ladder} {
       dict set steps $driver [list $pin [lindex $ladder $step] [lindex $ladder [expr {$step + 1}]]]
     }
     if {![dict size $steps]} break
-    dict for {driver step} $steps {
-      swap_port_buffer $driver [lindex $step 2]
+    set moved {}
+    foreach driver [dict keys $steps] {
+      set width [[[ord::get_db] findMaster [lindex [dict get $steps $driver] 2]] getWidth]
+      set place [port_buffer_room $rows $driver $width]
+      if {$place eq ""} {
+        dict unset steps $driver
+        dict set stuck [$driver getName] 1
+        incr blocked
+        continue
+      }
+      set box [$driver getBBox]
+      dict unset rows [$box yMin] $driver
+      dict set moved $driver [list {*}[$driver getLocation] [$driver getOrient]]
+      swap_port_buffer $driver [lindex [dict get $steps $driver] 2]
+      place_port_buffer $driver {*}$place
+      set box [$driver getBBox]
+      dict set rows [$box yMin] $driver [list [$box xMin] [$box xMax]]
     }
     set taken 0
     dict for {driver step} $steps {
       lassign $step pin from to
       if {[get_property $pin slack_max] < $floor} {
+        set box [$driver getBBox]
+        dict unset rows [$box yMin] $driver
         swap_port_buffer $driver $from
+        place_port_buffer $driver {*}[dict get $moved $driver]
+        set box [$driver getBBox]
+        dict set rows [$box yMin] $driver [list [$box xMin] [$box xMax]]
         dict set stuck [$driver getName] 1
         continue
       }
       incr taken
       dict set changed $driver 1
-      if {[[$driver getMaster] getWidth] > [[[ord::get_db] findMaster [lindex $ladder 0]] getWidth] \
-            && [$driver getPlacementStatus] eq "FIRM"} {
-        $driver setPlacementStatus PLACED
-      }
     }
     if {!$taken} break
   }
-  utl::info FLW 89 "[dict size $changed] port buffers stepped to slower hold cells, [dict size $stuck] stopped by the setup floor or the ladder's end"
+  utl::info FLW 89 "[dict size $changed] port buffers stepped to slower hold cells; [dict size $stuck] stopped by the setup floor, the ladder's end or no room ($blocked)"
   return [dict keys $changed]
-}
-
-proc eco_fix_places {insts} {
-  foreach inst $insts {
-    $inst setPlacementStatus FIRM
-  }
 }
 
 # LEGALISATION

@@ -242,11 +242,10 @@ repair_timing -setup -setup_margin 25 -repair_tns 100 {*}$route_setup_repair_arg
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # HOLD CELLS, LEGALISATION, WIRES AND ROUTE (flow/eco_round.tcl)
-set stepped [fix_hold_at_port_buffers $eco_hold_margin 5 $port_buffer_hold_ladder]
+fix_hold_at_port_buffers $eco_hold_margin 5 $port_buffer_hold_ladder
 fix_hold_at_endpoints $eco_hold_margin ${prefix}_hold
 
 eco_legalise $snapshot
-eco_fix_places $stepped
 set cleared [eco_clear_wires $snapshot]
 global_route -end_incremental -allow_congestion
 eco_route $build/reports/$stage.drc.rpt $cleared
