@@ -38,10 +38,10 @@ if {[file exists flow/$design/cts.tcl]} {
 # so a second round repairs what the first one's routes left. At the top,
 # two rounds left two endpoints 2.5 ps short and one pin over the slew limit
 # on nets that the second round had judged on estimates (run top-20), so a
-# third round runs where the second one leaves a miss.
+# third and a fourth round run where the round before leaves a miss.
 keep_through_nets
 define_process_corner -ext_model_index 0 X
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   utl::info FLW 62 "repair round $round"
   set snapshot [eco_snapshot]
 
@@ -66,7 +66,22 @@ for {set round 1} {$round <= 3} {incr round} {
   # repaired with that much margin.
   # Buffer removal is left out: it reroutes whole nets, and on one lane it
   # crashed the resizer (signal 11 in Resizer::stitchTrees, run lane-19).
-  repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
+  # Buffering builds its trees from the global routes, and in the top's
+  # third round it stopped on a net whose route reached one of its two pins
+  # (RSZ-0074, trial t21). A third round only mends what the second one's
+  # routes left, so it sizes and swaps without buffering or cloning, and a
+  # round whose buffering stops on RSZ-0074 repairs again that way.
+  set setup_args {-setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal}
+  if {$round >= 3} {
+    lappend setup_args -skip_buffering -skip_gate_cloning
+  }
+  if {[catch {repair_timing {*}$setup_args} message]} {
+    if {$message ne "RSZ-0074"} {
+      error $message
+    }
+    utl::warn FLW 90 "setup repair of round $round stopped on RSZ-0074; it repairs again without buffering"
+    repair_timing {*}$setup_args -skip_buffering -skip_gate_cloning
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
   # Port buffers, which the repair may not touch, take slower hold cells
   # where the slow corner's setup keeps 5 ps (flow/eco_round.tcl).
