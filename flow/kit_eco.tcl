@@ -237,8 +237,21 @@ utl::info FLW 84 "$swapped banned cells swapped for another Vt, $split replaced 
 # The nets that a round changes are timed on placement estimates until they
 # are routed; with no margin, the lane's ECO ended at +0.16 ps (run
 # kit-eco-3), so setup is repaired with the repair stage's 25 ps.
+# As in the repair stage, a third round sizes and swaps without buffering,
+# and a repair whose buffering stops on RSZ-0074 (a global route that misses
+# a pin of its net) repairs again that way.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 25 -repair_tns 100 {*}$route_setup_repair_args
+set setup_args [list -setup -setup_margin 25 -repair_tns 100 {*}$route_setup_repair_args]
+if {$round >= 3} {
+  lappend setup_args -skip_buffering -skip_gate_cloning
+}
+if {[catch {repair_timing {*}$setup_args} message]} {
+  if {$message ne "RSZ-0074"} {
+    error $message
+  }
+  utl::warn FLW 90 "setup repair of round $round stopped on RSZ-0074; it repairs again without buffering"
+  repair_timing {*}$setup_args -skip_buffering -skip_gate_cloning
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # HOLD CELLS, LEGALISATION, WIRES AND ROUTE (flow/eco_round.tcl)
