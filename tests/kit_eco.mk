@@ -94,8 +94,10 @@ own-signoff-checks-eco: build/eco/rrx_lane/final.odb build/eco/rrx_top/final.odb
 	[ -z "$$failed" ] || { echo "own checks of the ECO build failed:$$failed"; exit 1; }
 
 # HAND-OFF
-# GDS, netlist, SPEF, the SDC of each mode, the pin order and, for the lane,
-# its LEF and Liberty views, for both levels of both builds. Each mode's SDC
+# GDS, netlist, SPEF per corner, the SDC of each mode, the pin order and,
+# for the lane, its LEF and Liberty views, for both levels of both builds.
+# The kit has one set of extraction rules, so each corner's SPEF is the
+# level's one extraction under that corner's name. Each mode's SDC
 # is written by the timer from the committed constraints on the routed level
 # and its SPEF, so that it stands without the sign-off procedures that the
 # committed files source.
@@ -111,7 +113,7 @@ define handoff_level
 	@rm -rf $(@D); mkdir -p $(@D)
 	cp $(2)/final.gds $(@D)/$(1).gds
 	cp $(2)/final.v $(@D)/$(1).v
-	cp $(2)/final.spef $(@D)/$(1).spef
+	for corner in slow fast typical; do cp $(2)/final.spef $(@D)/$(1)_$$corner.spef; done
 	$(if $(filter rrx_lane,$(1)),cp $(2)/abstract.lef $(@D)/$(1).lef)
 	$(if $(filter rrx_lane,$(1)),for corner in slow fast typical; do cp $(2)/abstract_$$corner.lib $(@D)/$(1)_$$corner.lib; done)
 	for mode in $(HANDOFF_MODES); do \
