@@ -32,31 +32,91 @@ Connections
 Timing
 ------
 
-The block is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and at
-the fast corner for hold. The budgets that the block assumes of its
-neighbours, counted from the mean clock arrival at the port registers:
+The block is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+30 ps of setup uncertainty, and at the fast corner for hold (10 ps). Every
+input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF in
+both modes. The budgets that the block assumes of its neighbours, counted
+from the mean clock arrival at the port registers:
 
-============ ========= ========================================
-interface    direction budget outside the block (func)
-============ ========= ========================================
-``issue_``   in, out   470 ps
-``rslt_``    in        420 ps
-``opnd_``    out       370 ps
-``ctl_``     in, out   940 ps
-scan ports   in, out   5 ns of the 10 ns shift period
-============ ========= ========================================
+============ ========= ============================ ==========
+interface    direction budget outside (func, max)   min
+============ ========= ============================ ==========
+``issue_``   in, out   470 ps                       0
+``rslt_``    in        420 ps                       0
+``opnd_``    out       370 ps                       0
+``ctl_``     in, out   940 ps of ``ctrl_clk``       0
+scan ports   in, out   5 ns of the 10 ns shift      0
+============ ========= ============================ ==========
 
-Clock insertion from the pin to the registers is planned at 440 to 540 ps for
-``core_clk`` and in the same window for ``ctrl_clk``. The specification's caps
-are 595 ps and 714 ps, with 100 ps of skew per domain, which the shader core
-balances against the ALUs and the sequencer.
+The port budgets' derivation is in "Guilin-RRX plan" (Top port budgets).
+``scan_in[2]`` and ``scan_out[2]`` are timed on ``ctrl_clk``, the other
+scan ports on ``core_clk``.
+
+Clock insertion and skew
+------------------------
+
+The figures are the sign-off command's (``clock_arrival`` is the mean
+arrival at the registers, counted from the clock pin) and the project's
+clock check, which follows every sink across the hierarchy at SS.
+
+============================= =========================================== =========
+clock pin                     insertion and skew                          run
+============================= =========================================== =========
+``rrx_lane`` ``core_clk``     mean 285.5 ps at SS, 225.3 ps at TT,        lane-20
+                              190.6 ps at FF; skew 54.8 ps; clock slew
+                              33.8 ps
+``rrx_top`` ``core_clk`` to   388.6 to 397.4 ps at SS on the routed       top-21
+the eight lane pins           parasitics (spread 8.8 ps)
+``rrx_top`` ``core_clk`` to   621.0 to 734.9 ps at SS (113.8 ps), against top-19
+every sink                    the 595 ps cap and the 100 ps window
+``rrx_top`` ``ctrl_clk``      within its 714 ps cap                       top-19
+============================= =========================================== =========
+
+The top's own core registers are aimed 45 ps after the lanes' mean at SS
+(712.7 ps on run top-21, for the lanes' mean and the trunk), so that the
+corners' drift of the lanes' tree against the top's delay cells leaves hold
+at the ``rslt_`` inputs at FF. The 595 ps insertion cap is missed, and the
+shader core must balance the ALUs and the sequencer against the arrivals
+above; ``signoff/pending`` lists the miss. The ECO build's insertion is
+not measured yet.
 
 Power
 -----
 
-VDD and VSS are on an M8 and M9 mesh fed from bumps every 50 um. The lanes
-take their supplies on M5 straps through via stacks from the mesh. The static
-drop limit of 3% per rail is shared as 2.5% in the top and 0.5% in the lanes.
+VDD and VSS are on an M8 and M9 mesh fed from bumps every 50 um each way
+(``signoff/rrx_top.power.toml``, written from the floorplan by
+``scripts/bump_sources.tcl``). The lanes take their supplies on M5 straps
+through via stacks from the mesh. The static drop limit of 3% per rail is
+shared as 2.5% in the top and 0.5% in the lanes. Sign-off reads 0.33% in
+the lane (run lane-20) and VDD 0.95%, VSS 1.56% at the top (run top-20).
+
+Scan chains
+-----------
+
+============ ============ ============ ====================================
+level        chain        clock        flip-flops (run)
+============ ============ ============ ====================================
+``rrx_top``  0, 1         ``core_clk`` 444 and 443 (top-21)
+``rrx_top``  2            ``ctrl_clk`` 56 (top-21)
+``rrx_lane`` 0 to 4       ``core_clk`` 920, 920, 920, 920 and 916 (lane-20)
+============ ============ ============ ====================================
+
+Lane n's chains are ``scan_in`` and ``scan_out`` bits 3 + 5n to 7 + 5n, 43
+bits in all. Shift runs at 100 MHz on both clocks with ``scan_en`` high.
+``make scan-flush`` flushes every chain of both final
+netlists in simulation.
+
+What the kit-update ECO changed
+-------------------------------
+
+The frozen lane holds no instance of a banned cell, since the flow keeps
+them out through ``dont_use`` from synthesis on, so the lane's ECO swaps
+nothing. The update's 12% more wire capacitance on M2 to M7 takes the
+lane's setup slack from +23.9 ps to -17.6 ps on the ECO's first
+extraction; three rounds of repair and incremental routing bring it to
++25.2 ps with hold at +8.6 ps (run kit-e4, ``runs/signoff-7.rst``). The
+top's ECO on the current frozen top is not built yet; on run top-19 it
+failed (``runs/kit-eco.rst``).
 
 Hand-off views
 --------------
@@ -70,7 +130,8 @@ file                    content                               written by
 ======================= ===================================== ========================================
 ``LEVEL.gds``           layout with cells and lanes           the GDS step of the level's build
 ``LEVEL.v``             netlist without fill and taps         ``flow/finish.tcl``
-``LEVEL.spef``          parasitics of the routed level        ``flow/finish.tcl`` (ECO: updated rules)
+``LEVEL_CORNER.spef``   parasitics of the routed level, one   ``flow/finish.tcl`` (ECO: updated rules)
+                        file a corner (slow, fast, typical)
 ``LEVEL.MODE.sdc``      constraints of ``func`` and ``shift`` the timer, from the committed SDC
                                                               on the routed level and its SPEF
 ``LEVEL.pins``          pin order by edge, with layer         ``flow/handoff.tcl``

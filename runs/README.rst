@@ -134,6 +134,15 @@ kit-e2  ECO round 2     -27.2    -37.6    +8.1 n/a      0   4,099.7    kit-eco.r
 kit-e3  ECO round 1     -12.6    -20.3    +8.6 n/a      0   4,044.7    kit-eco.rst
 kit-e3  ECO round 2     +0.2     0.0      +8.6 n/a      0   4,044.7    kit-eco.rst
 kit-e3  sign-off        +0.2     n/a      +8.6 0        0   3,964.7    kit-eco.rst
+lane-20 detailed route  -32.8    -176.3   -2.4 n/a      0   4,036.2    signoff-7.rst
+lane-20 routed repair   +23.9    0.0      +8.2 n/a      0   4,043.6    signoff-7.rst
+lane-20 sign-off        +23.9    n/a      +7.2 0        0   3,963.6    signoff-7.rst
+kit-e4  ECO round 1     +3.5     n/a      +8.6 n/a      n/a n/a        signoff-7.rst
+kit-e4  ECO round 2     +25.2    n/a      +8.6 n/a      n/a n/a        signoff-7.rst
+top-21  placed          +4.8     0.0      n/a  n/a      n/a 1,733.2    signoff-7.rst
+top-21  clock tree      -0.8     -0.8     -0.5 n/a      n/a n/a        signoff-7.rst
+top-21  global route    -26.5    -252.7   +6.3 0        n/a n/a        signoff-7.rst
+top-21  detailed route  -81.1    -1,437.6 -37  n/a      0   n/a        signoff-7.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -172,3 +181,10 @@ repair read -16.1 ps (TNS -28.0) and +5.9 ps of hold. Rows kit-e3 are run
 kit-eco-3 on the lane of run lane-19. The second lane-19 rows are its
 repair stage and sign-off made again by the flow with the shared round
 procedures (``flow/eco_round.tcl``), which gave the same figures.
+
+Runs lane-20, kit-e4 and top-21 were made by make at commit ``66b3e1c`` from
+an empty build folder (``signoff-7.rst``). Lane-20 repeats lane-19 figure for
+figure. Kit-e4's rows are the flow's own timing at the end of each round,
+on that round's extraction. Top-21's detailed-route row is the repair
+stage's first timing on the routed SPEF; its repair did not finish in the
+session.

@@ -1,0 +1,103 @@
+Seventh sign-off (signoff-7): runs lane-20, kit-e4 and top-21
+===============================================================
+
+These runs were made by make at commit ``66b3e1c`` in a checkout with an
+empty build folder, on a machine whose earlier build folder was gone, with
+the locked limits beside the project, so that sign-off compared the lock
+(``PASS lock``). The targets were ``build/rrx_lane/abstract.lef``,
+``build/rrx_lane/final.gds``, ``signoff-lane``, ``eco-lane`` with
+``ECO_THREADS=4``, ``signoff-eco-lane`` and ``build/rrx_top/final.gds``,
+started side by side. This is not yet the record of one ``make signoff``:
+the top's repair stage was still running when the session's time ran out,
+so the top has no sign-off run and no ECO build here.
+
+Stage times
+-----------
+
+This machine routed about twice as slowly as the one of the earlier runs
+(the lane's detailed routing took 4,528 s on 8 threads against 1,973 s for
+the same database on run lane-19; part of the first half hour it shared
+the cores with a CI run of three jobs).
+
+=========== ================================================================
+level       stage times (s)
+=========== ================================================================
+lane-20     synthesis 33, scan 16, floorplan 56, global place 150, place 75,
+            clock tree 402, global route 189, detailed route 4,528, routed
+            repair 3,599 (two rounds), finish 108, views 152, 138 and 132
+kit-e4      ECO round 1 2,987, round 2 2,753, round 3 1,690 (4 threads)
+top-21      synthesis 25, scan 14, floorplan 253, global place 155, place
+            245, clock tree 1,737, global route 1,173, detailed route 2,216
+            (12 threads); routed repair not finished
+=========== ================================================================
+
+Lane, run lane-20
+-----------------
+
+Run lane-20 is run lane-19's flow made again from synthesis. Every figure
+that its stage logs print equals lane-19's (detailed route setup -32.8 ps,
+TNS -176.3 ps, hold -2.4 ps; routed repair +23.9 ps and +8.2 ps, two rounds),
+and its sign-off gives the same verdict and figures::
+
+   SIGNOFF PASS rrx_lane: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+====================== =========== ==========
+figure                 lane-20     limit
+====================== =========== ==========
+setup at SS            +23.9 ps    0
+hold at FF             +7.2 ps     0
+static drop            0.33%       0.5%
+clock arrival, mean    285.5 ps    (SS)
+clock skew             54.8 ps
+clock slew             33.8 ps     60 ps
+port skew              28.6 ps
+cell area              3,963.6 um2
+power                  36.3 mW
+====================== =========== ==========
+
+The registers' mean clock arrival is 225.3 ps at TT and 190.6 ps at FF.
+Its figures in ``runs/signoff.csv`` are unchanged, since they equal
+lane-19's.
+
+Kit-update ECO of the lane, run kit-e4
+--------------------------------------
+
+Run kit-e4 is the committed kit-update ECO (three rounds, the port-buffer
+steps and the later rounds without buffering of commits ``ef8defa`` and
+``ab5256b``) on run lane-20. The frozen lane holds no banned instance, so
+each round swaps nothing and repairs what the updated capacitance costs::
+
+   round 1: setup -17.6 ps at the start, +3.5 ps at the end; hold +8.6 ps
+   round 2: setup +25.2 ps at the end; hold +8.6 ps
+   round 3: +25.2 ps and +8.6 ps at its start and at its end
+
+Run kit-eco-3, on the same frozen lane with two rounds, had ended at
++0.2 ps. The ECO's sign-off (``make signoff-eco-lane``) was started on this
+build; its result is given below if it finished in the session.
+
+Top, run top-21
+---------------
+
+Run top-21 is the top of commit ``66b3e1c`` on lane-20's views: up to
+detailed routing the flow is run top-20's, and the routed repair adds the
+port-buffer hold steps and up to four rounds. Its stages read:
+
+=============== ======== ========= ======== ========
+stage           WNS (ps) TNS (ps)  hold     overflow
+=============== ======== ========= ======== ========
+placed          +4.8     0.0       n/a      n/a
+clock tree      -0.8     -0.8      -0.5     n/a
+global route    -26.5    -252.7    +6.3     0
+detailed route  -81.1    -1,437.6  -36.6    n/a
+=============== ======== ========= ======== ========
+
+Detailed routing ended with no marker. The detailed-route row is the
+repair stage's first timing on the routed SPEF, before the clock
+correction. The correction read the lane pins on the routed parasitics at
+388.6 to 397.4 ps (goal 712.7 ps for the top's sinks). Its first repair
+round stepped 118 port buffers to slower hold cells (3 left at the setup
+floor or the ladder's end) and repaired 108 setup endpoints, as on the
+trial of the same flow on run top-20's database. The stage was in its first
+round's incremental routing when the session's time ran out, so there is no
+top sign-off, no top ECO and no hand-off on this commit.

@@ -41,6 +41,14 @@ Every miss stands in `signoff/pending` with its figure and cause. The clock
 insertion cap of 595 ps is missed (sinks from 621.0 to 734.9 ps): two trunk
 designs were built, and a third, with wide wires on M6 and M7, is not.
 
+At commit `66b3e1c` make rebuilt the lane from an empty build folder (run
+lane-20, `runs/signoff-7.rst`): every stage figure equals lane-19's, and its
+sign-off, with the locked limits compared, reads **SIGNOFF PASS** at
+`rrx_lane` (28 checks passed). The kit-update ECO on it (run kit-e4, three
+rounds) ends at setup +25.2 ps and hold +8.6 ps in the flow's timing. The
+top of that commit (run top-21) was routed with no marker and was in its
+routed repair when the session's time ran out, so it has no sign-off yet.
+
 These runs were made with make in the build folder of the working commits;
 no `make signoff` from one fresh clone has been run on them, so
 `runs/signoff.csv` holds the lane's figures of run lane-19 and the top's of
