@@ -503,4 +503,9 @@ no part in it and read only the requirements and the plan.
        top-20 aims the top's sinks 45 ps after the lanes' at SS (about
        29 ps at FF), within the setup slack that the classes of path
        through the lane boundary keep (``runs/top-balance.rst``).
+       Run top-20 still missed by 12.2 ps at FF, its held port buffers
+       stopping the hold repair; the repair stage now steps those buffers
+       to slower cells in place (-11.6 to +2.8 ps on a trial on top-20's
+       database; ``runs/signoff-7.rst``). Run top-21 uses it and has no
+       sign-off yet.
      - ``make flat-timing`` at FF and sign-off's hold at FF; open

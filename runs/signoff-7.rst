@@ -101,3 +101,36 @@ floor or the ladder's end) and repaired 108 setup endpoints, as on the
 trial of the same flow on run top-20's database. The stage was in its first
 round's incremental routing when the session's time ran out, so there is no
 top sign-off, no top ECO and no hand-off on this commit.
+
+Port buffers' hold steps (trials on run top-20's database)
+-----------------------------------------------------------
+
+Run top-20 missed hold by 12.2 ps at FF at the ``rslt_`` inputs of lane 1,
+because its port buffers and their nets are held (dont-touch), so the
+repair's hold buffers stopped on RSZ-3017. The repair stage now steps a
+result port buffer to a slower cell of the same footprint family in place
+(``fix_hold_at_port_buffers`` in ``flow/eco_round.tcl``): the buffer stays
+fixed, and a wider cell takes free sites in its own row or the next buffer
+row within 80 sites. The ladder was measured on lane 0's ``rslt_data[61]``
+of run top-20's repaired database (hold at FF, setup at SS):
+
+=========== ========= =========
+cell        hold      setup
+=========== ========= =========
+HB2xp67_L   -9.6 ps   +38.9 ps
+HB2xp67_R   -5.5 ps   +27.0 ps
+HB3xp67_L   -1.3 ps   +25.8 ps
+HB4xp67_L   +8.0 ps   +11.5 ps
+HB4xp67_R   +16.0 ps  -11.1 ps
+=========== ========= =========
+
+HB3xp67_R (+4.7 ps, +9.1 ps) is left out of the ladder, being slower than
+HB4xp67_L for less hold. On run top-20's repaired database the steps took
+hold at FF from -11.6 ps to +2.8 ps in the flow's timing, with 127 buffers
+stepped and a clean placement check. A trial of the whole stage on the same
+database (t21) stopped in its third round on RSZ-0074 inside the resizer's
+buffering, after two rounds had left -2.9 ps at
+``u_swizzle.read_addr_q[74]``; rounds from the third on now size and swap
+without buffering, and a setup repair that stops on RSZ-0074 repairs again
+that way. The logs of these trials were not kept. None of this has a
+sign-off run yet: run top-21 is the first build with it.
