@@ -77,8 +77,8 @@ The top's own core registers are aimed 45 ps after the lanes' mean at SS
 corners' drift of the lanes' tree against the top's delay cells leaves hold
 at the ``rslt_`` inputs at FF. The 595 ps insertion cap is missed, and the
 shader core must balance the ALUs and the sequencer against the arrivals
-above; ``signoff/pending`` lists the miss. The ECO build's insertion is
-not measured yet.
+above; ``signoff/pending`` lists the miss. The ECO lane's arrivals are
+given below; the ECO top's are not measured yet.
 
 Power
 -----
@@ -114,7 +114,10 @@ them out through ``dont_use`` from synthesis on, so the lane's ECO swaps
 nothing. The update's 12% more wire capacitance on M2 to M7 takes the
 lane's setup slack from +23.9 ps to -17.6 ps on the ECO's first
 extraction; three rounds of repair and incremental routing bring it to
-+25.2 ps with hold at +8.6 ps (run kit-e4, ``runs/signoff-7.rst``). The
++25.2 ps with hold at +8.6 ps, and sign-off reads +24.7 ps and +8.6 ps (run
+kit-e4, ``runs/signoff-7.rst``). The lane's mean clock arrival moves from
+285.5 to 295.6 ps at SS and from 190.6 to 198.0 ps at FF, and its skew from
+54.8 to 62.8 ps. The
 top's ECO on the current frozen top is not built yet; on run top-19 it
 failed (``runs/kit-eco.rst``).
 

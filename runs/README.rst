@@ -139,6 +139,7 @@ lane-20 routed repair   +23.9    0.0      +8.2 n/a      0   4,043.6    signoff-7
 lane-20 sign-off        +23.9    n/a      +7.2 0        0   3,963.6    signoff-7.rst
 kit-e4  ECO round 1     +3.5     n/a      +8.6 n/a      n/a n/a        signoff-7.rst
 kit-e4  ECO round 2     +25.2    n/a      +8.6 n/a      n/a n/a        signoff-7.rst
+kit-e4  sign-off        +24.7    n/a      +8.6 0        0   3,965.1    signoff-7.rst
 top-21  placed          +4.8     0.0      n/a  n/a      n/a 1,733.2    signoff-7.rst
 top-21  clock tree      -0.8     -0.8     -0.5 n/a      n/a n/a        signoff-7.rst
 top-21  global route    -26.5    -252.7   +6.3 0        n/a n/a        signoff-7.rst

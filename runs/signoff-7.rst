@@ -73,8 +73,32 @@ each round swaps nothing and repairs what the updated capacitance costs::
    round 3: +25.2 ps and +8.6 ps at its start and at its end
 
 Run kit-eco-3, on the same frozen lane with two rounds, had ended at
-+0.2 ps. The ECO's sign-off (``make signoff-eco-lane``) was started on this
-build; its result is given below if it finished in the session.
++0.2 ps. The ECO's sign-off (``make signoff-eco-lane``, with the
+``[frozen]`` table against lane-20's final database and the lock
+compared)::
+
+   SIGNOFF PASS rrx_lane-eco: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+====================== =========== ===========
+figure                 lane-20     kit-e4
+====================== =========== ===========
+setup at SS            +23.9 ps    +24.7 ps
+hold at FF             +7.2 ps     +8.6 ps
+clock arrival, mean SS 285.5 ps    295.6 ps
+clock arrival, mean FF 190.6 ps    198.0 ps
+clock skew             54.8 ps     62.8 ps
+static drop            0.33%       0.35%
+cell area              3,963.6 um2 3,965.1 um2
+power                  36.3 mW     36.7 mW
+====================== =========== ===========
+
+The update moves the lane's mean clock arrival 10.1 ps later at SS. The
+project's banned-cell check reads the ECO netlist::
+
+   ok   build/eco/rrx_lane/final.v: 0 banned instances of 33798, 0 banned cells
+
+``runs/signoff.csv`` holds kit-e4's figures under ``rrx_lane-eco``.
 
 Top, run top-21
 ---------------

@@ -45,7 +45,8 @@ At commit `66b3e1c` make rebuilt the lane from an empty build folder (run
 lane-20, `runs/signoff-7.rst`): every stage figure equals lane-19's, and its
 sign-off, with the locked limits compared, reads **SIGNOFF PASS** at
 `rrx_lane` (28 checks passed). The kit-update ECO on it (run kit-e4, three
-rounds) ends at setup +25.2 ps and hold +8.6 ps in the flow's timing. The
+rounds) reads **SIGNOFF PASS** at `rrx_lane-eco` (setup +24.7 ps, hold
++8.6 ps, no banned instance). The
 top of that commit (run top-21) was routed with no marker and was in its
 routed repair when the session's time ran out, so it has no sign-off yet.
 
@@ -69,7 +70,7 @@ run top-20. The top's kit-update ECO was run on run top-19's frozen top
 | static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.33%; top VDD 0.95%, VSS 1.56% | lane-19, top-20 |
 | DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-19, top-20 |
 | power | lane 36.3 mW, top 297.7 mW on the workload | lane-19, top-20 |
-| kit update | the update costs the frozen lane 41.5 ps of setup and 12.9 ps at its latest register; the ECO lane signs off | kit-eco-3 |
+| kit update | the update costs the frozen lane 41.5 ps of setup (to -17.6 ps) and 10.1 ps of mean clock arrival; the ECO lane signs off at +24.7 ps | kit-e4 |
 
 ![Routed top, run top-20: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
