@@ -187,5 +187,5 @@ Runs lane-20, kit-e4 and top-21 were made by make at commit ``66b3e1c`` from
 an empty build folder (``signoff-7.rst``). Lane-20 repeats lane-19 figure for
 figure. Kit-e4's rows are the flow's own timing at the end of each round,
 on that round's extraction. Top-21's detailed-route row is the repair
-stage's first timing on the routed SPEF; its repair did not finish in the
-session.
+stage's first timing on the routed SPEF; its repair was stopped in its
+second round.

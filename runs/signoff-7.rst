@@ -122,9 +122,10 @@ correction. The correction read the lane pins on the routed parasitics at
 388.6 to 397.4 ps (goal 712.7 ps for the top's sinks). Its first repair
 round stepped 118 port buffers to slower hold cells (3 left at the setup
 floor or the ladder's end) and repaired 108 setup endpoints, as on the
-trial of the same flow on run top-20's database. The stage was in its first
-round's incremental routing when the session's time ran out, so there is no
-top sign-off, no top ECO and no hand-off on this commit.
+trial of the same flow on run top-20's database; its second round stepped
+39 more (1 stopped). The stage was stopped in its second round, since it
+could not have reached sign-off in the session's time, so there is no top
+sign-off, no top ECO and no hand-off on this commit.
 
 Port buffers' hold steps (trials on run top-20's database)
 -----------------------------------------------------------

@@ -47,8 +47,9 @@ sign-off, with the locked limits compared, reads **SIGNOFF PASS** at
 `rrx_lane` (28 checks passed). The kit-update ECO on it (run kit-e4, three
 rounds) reads **SIGNOFF PASS** at `rrx_lane-eco` (setup +24.7 ps, hold
 +8.6 ps, no banned instance). The
-top of that commit (run top-21) was routed with no marker and was in its
-routed repair when the session's time ran out, so it has no sign-off yet.
+top of that commit (run top-21) was routed with no marker; its routed
+repair was stopped in its second round for lack of time, so it has no
+sign-off yet.
 
 These runs were made with make in the build folder of the working commits;
 no `make signoff` from one fresh clone has been run on them, so
