@@ -100,6 +100,14 @@ project's banned-cell check reads the ECO netlist::
 
 ``runs/signoff.csv`` holds kit-e4's figures under ``rrx_lane-eco``.
 
+``signoff run signoff/rrx_lane_eco.toml --release`` on the same build, with
+its own output folder, holds the release bars at this level::
+
+   SIGNOFF PASS rrx_lane-eco: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+
+The top's ECO level has no release run, since the top's ECO is not built.
+
 Top, run top-21
 ---------------
 
