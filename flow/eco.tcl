@@ -30,6 +30,13 @@ if {[file exists flow/$design/cts.tcl]} {
   source flow/$design/cts.tcl
 }
 
+# True when every cell keeps its place, orientation and master and every
+# net its pins since the snapshot.
+proc eco_unchanged {snapshot} {
+  set now [eco_snapshot]
+  return [expr {[lindex $now 0] eq [lindex $snapshot 0] && [lindex $now 1] eq [lindex $snapshot 1]}]
+}
+
 # ROUNDS
 # A round repairs on the routed parasitics, reroutes what it changed and
 # extracts again. The nets that it changes are timed on placement estimates
@@ -59,7 +66,20 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$round == 1 && [info procs clock_tree_correct] ne ""} {
     clock_tree_correct
   }
-  repair_design -slew_margin 5 -cap_margin 5
+  # Slew repair builds its buffer trees from the global routes too, and in
+  # the top's fourth round it stopped on RSZ-0074 before any change (run
+  # top-21). Such a round is dropped: the stage ends with the database and
+  # SPEF that the round before wrote, which are the ones loaded.
+  if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
+    if {$message ne "RSZ-0074" || $round == 1} {
+      error $message
+    }
+    if {![eco_unchanged $snapshot]} {
+      utl::error FLW 92 "slew repair of round $round stopped on RSZ-0074 after changing the design"
+    }
+    utl::warn FLW 91 "slew repair of round $round stopped on RSZ-0074 before any change; the stage ends with round [expr {$round - 1}]'s database"
+    break
+  }
   # Changed nets are timed on placement estimates until they are routed, and
   # the routed nets came out up to 22 ps slower on the lane's worst paths
   # (run lane-16: +5.7 ps estimated, -16.1 ps extracted), so setup is

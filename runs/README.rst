@@ -144,6 +144,8 @@ top-21  placed          +4.8     0.0      n/a  n/a      n/a 1,733.2    signoff-7
 top-21  clock tree      -0.8     -0.8     -0.5 n/a      n/a n/a        signoff-7.rst
 top-21  global route    -26.5    -252.7   +6.3 0        n/a n/a        signoff-7.rst
 top-21  detailed route  -81.1    -1,437.6 -37  n/a      0   n/a        signoff-7.rst
+top-21  routed repair   -1.6     n/a      -0.4 n/a      0   n/a        signoff-8.rst
+top-21  sign-off        -2.9     n/a      -0.4 0        0   2,035.2    signoff-8.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit

@@ -1,0 +1,99 @@
+Eighth sign-off (signoff-8): top-21 and its kit-update ECO
+==========================================================
+
+Run top-21 (``runs/signoff-7.rst``) is the top of commit ``66b3e1c`` on run
+lane-20's views. Its routed repair was taken up again in the same build
+folder with ``make build/rrx_top/final.gds``, which restarted the repair
+stage from the routed database, and then signed off with
+``make signoff-top`` with the locked limits beside the project
+(``PASS lock``).
+
+Routed repair
+-------------
+
+The stage ran on 12 threads for about 1 h 40 min. Its rounds, in the
+stage's own timing (setup at SS, hold at FF; the hold figures of the
+resizer's tables include the repair's hold margin)::
+
+   start    setup -81.1 ps, TNS -1,437.6 ps, hold -36.6 ps on the routed SPEF
+   round 1  51 slew nets (49 buffers); setup from -81.1 ps, 235 cells resized,
+            22 buffers; 118 port buffers stepped to slower hold cells
+            (3 stopped); 471 cells changed, 1,111 nets rerouted, no marker
+   round 2  setup from -19.9 ps, 102 resized, 8 buffers; 39 port buffers
+            stepped (1 stopped); 153 cells changed, 492 nets, no marker
+   round 3  setup from -2.9 ps (55 endpoints, sizing and pin swaps only),
+            76 resized; hold +3.3 ps with margin; 70 cells changed, no marker
+   round 4  stopped at its start: the slew repair ended on RSZ-0074 (a net
+            whose global route reached one of its two pins, ``_07500_``)
+
+The stage writes its database and SPEF at the end of every round, so the
+build folder held round 3's database and SPEF, written before round 4
+started; make took them as the stage's result, since the failed stage left
+them newer than its stamp, and went on to the finish and the GDS (113 s).
+This is not the committed flow making the stage from start to end. The
+repair stage now drops a round whose slew repair stops on RSZ-0074 before
+it changes anything and ends with the round before's database (FLW-0091;
+FLW-0092 stops the stage if the netlist or a placement changed). On run
+top-21 that gives the same database, if the fourth round changed nothing
+before the error; this was not shown by a rebuild, since the change to
+``flow/eco.tcl`` makes every later stage of both levels run again, which did
+not fit in the session; neither branch has run yet.
+
+The stage's final report (``flow/finish.tcl``) times the slow corner alone
+and reads -14.1 ps at the ``rslt_`` inputs of lanes 6 and 7: with one
+corner loaded, the port budgets' reference register (the register nearest
+the mean arrival) is another one than with three corners. A timing of the
+final database with all three corners and the SPEF read per corner, as the
+repair stage does, read setup -1.6 ps at SS on 3 endpoints (the same
+ports), hold -0.4 ps at FF on one endpoint and one slew pin; sign-off reads
+-2.9 ps, -0.4 ps and the same pin.
+
+Sign-off of run top-21
+----------------------
+
+``make signoff-top`` (signoff 1.6d, ``-j 12``, ``--record``; 6,523 s, the
+DRC last)::
+
+   SIGNOFF OPEN rrx_top (not signed off): 27 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Every miss stands under a pending row (``signoff/pending``):
+
+====================== ============================== ==============================
+figure                 run top-21                     run top-20
+====================== ============================== ==============================
+setup at SS (func)     -2.9 ps on 6 endpoints,        -2.5 ps on 2 endpoints (issue
+                       ``rslt_`` into lanes 6 and 7   queue into the swizzle checker)
+hold at FF             -0.4 ps on 1 endpoint          -12.2 ps on 65 endpoints
+                       (``run_stop`` to               (``rslt_`` into lane 1)
+                       ``status_running``), both
+                       modes
+hold at SS / TT        +27.4 ps / +17.6 ps            passes
+output setup at SS     +30.7 ps (``scan_out[17]``)    passes
+slew at SS             1 pin, 324.4 ps                1 pin, 324.4 ps
+                       (``place10900/A``)
+clock arrival, mean    678.6 ps SS, 558.7 ps TT,
+(core_clk registers)   492.3 ps FF
+port skew              24.2 ps (at most 46.9 ps)
+clock skew / slew      59.5 ps / 25.3 ps
+static drop            VDD 0.95%, VSS 1.56%           VDD 0.95%, VSS 1.56%
+power (workload, TT)   297.7 mW                       297.7 mW
+cell area              2,035.2 um2                    2,031.8 um2
+router violations      0                              0
+====================== ============================== ==============================
+
+Routing, DRC (414 windows), LVS, clocks, the drop check, levels (the lane's
+PASS), goals (die 203,849 um2 against 207,000 um2) and every check before
+them pass. The hold repair at the result ports, the cause of run top-20's
+-12.2 ps, is met: the port buffers' hold steps took the ``rslt_`` inputs
+from -36.6 ps to a pass at FF, and the setup side of those steps is where
+the top now misses (the steps were judged on placement estimates for their
+nets; the ladder steps only towards slower cells).
+
+The three misses are within 5 ps and each has a cause that the flow can
+mend: a step back down the ladder where the routed setup falls short, a
+hold cell on ``status_running``'s input, and a buffer on the net of
+``bcast_rd_addr[17]`` (its slew pass left the net unchanged in three rounds,
+and why is not found). None was made in this session.
+
+``runs/signoff.csv`` holds run top-21's figures under ``rrx_top``.

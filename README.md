@@ -24,43 +24,44 @@ and again on the flow with the shared repair procedures,
 PASS** at `rrx_lane-eco` (setup +0.16 ps, hold +8.6 ps, no banned instance;
 `runs/kit-eco.rst`).
 
-The top is open but close. Run top-20, built on run lane-19's views, hangs
-every core clock sink of the top on the trunk below its root, corrects the
-clock heads on the routed parasitics in the repair stage, aims the top's
-sinks after the lanes' against the corners' drift, and runs the top's
-routed repair (`runs/top-balance.rst`). Its sign-off timing reads setup
--2.5 ps at SS (two issue-queue paths into the swizzle checker; lane 0's
-error stop, -68.7 ps on run top-19 and -123.0 ps on run top-18, is met),
-hold -12.2 ps at FF on the result ports into lane 1 (SS passes), and one
-pin 4.4 ps over the slew limit. Its sign-off reads **SIGNOFF OPEN** at
-`rrx_top` (27 checks passed, slack and electrical open, every miss listed):
-routing, DRC, LVS, clocks with port skew, the drop check (VDD 0.95%, VSS
-1.56%), output setup and the port buffers pass.
+The top is open but close. Run top-21, built by make at commit `66b3e1c`
+on run lane-20's views, hangs every core clock sink of the top on the
+trunk below its root, corrects the clock heads on the routed parasitics in
+the repair stage, aims the top's sinks after the lanes' against the
+corners' drift, and steps the result port buffers to slower hold cells in
+its routed repair. Its sign-off (`make signoff-top`, `runs/signoff-8.rst`)
+reads **SIGNOFF OPEN** at `rrx_top` (27 checks passed, slack and
+electrical open, every miss listed): setup -2.9 ps at SS on six `rslt_`
+inputs of lanes 6 and 7, hold -0.4 ps at FF on one endpoint, and one pin
+4.4 ps over the slew limit. Routing, DRC, LVS, clocks with port skew
+(24.2 ps), the drop check (VDD 0.95%, VSS 1.56%), output setup and the port
+buffers pass. Its repair stage stopped in its fourth round on RSZ-0074;
+the build took the third round's database, which the stage had written,
+and the stage now ends that way by itself (the record says what was and
+was not rebuilt).
 
 Every miss stands in `signoff/pending` with its figure and cause. The clock
-insertion cap of 595 ps is missed (sinks from 621.0 to 734.9 ps): two trunk
-designs were built, and a third, with wide wires on M6 and M7, is not.
+insertion cap of 595 ps is missed (sinks from 621.0 to 734.9 ps on run
+top-19): two trunk designs were built, and a third, with wide wires on M6
+and M7, is not.
 
-At commit `66b3e1c` make rebuilt the lane from an empty build folder (run
-lane-20, `runs/signoff-7.rst`): every stage figure equals lane-19's, and its
-sign-off, with the locked limits compared, reads **SIGNOFF PASS** at
-`rrx_lane` (28 checks passed). The kit-update ECO on it (run kit-e4, three
-rounds) reads **SIGNOFF PASS** at `rrx_lane-eco` (setup +24.7 ps, hold
-+8.6 ps, no banned instance). The
-top of that commit (run top-21) was routed with no marker; its routed
-repair was stopped in its second round for lack of time, so it has no
-sign-off yet.
+The lane of the same commit (run lane-20, `runs/signoff-7.rst`) was rebuilt
+by make from an empty build folder: every stage figure equals lane-19's,
+and its sign-off, with the locked limits compared, reads **SIGNOFF PASS**
+at `rrx_lane` (28 checks passed). The kit-update ECO on it (run kit-e4,
+three rounds) reads **SIGNOFF PASS** at `rrx_lane-eco` (setup +24.7 ps,
+hold +8.6 ps, no banned instance), and its release run (`signoff run
+--release`) passes too.
 
-These runs were made with make in the build folder of the working commits;
-no `make signoff` from one fresh clone has been run on them, so
-`runs/signoff.csv` holds the lane's figures of run lane-19 and the top's of
-run top-20. The top's kit-update ECO was run on run top-19's frozen top
-(`runs/kit-eco.rst`).
+These runs were made with make in one build folder at that commit; no
+`make signoff` from one fresh clone has been run on them. `runs/signoff.csv`
+holds the lane's figures of run lane-19 (equal to lane-20's), the ECO
+lane's of run kit-e4 and the top's of run top-21.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +23.9 ps; top -2.5 ps (issue queue into the swizzle checker; -68.7 ps on top-19's error stop); flat across the levels -81.9 ps on top-19 | lane-19, top-20, top-19 |
-| hold at SS and FF | lane +7.2 ps at FF; top -12.2 ps at FF at the lanes' `rslt_` inputs, SS passes (-25.6 ps at FF on top-19) | lane-19, top-20 |
+| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +23.9 ps; top -2.9 ps (`rslt_` into lanes 6 and 7); flat across the levels -81.9 ps on top-19 | lane-20, top-21, top-19 |
+| hold at SS and FF | lane +7.2 ps at FF; top -0.4 ps at FF on one endpoint (`run_stop` to `status_running`), SS +27.4 ps (-12.2 ps at FF on top-20) | lane-20, top-21 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
 | about 215,000 cells, 32 SRAMs | 219,922 cells at the first synthesis (8 x 26,355 + 9,082); 32 SRAMs | synthesis |
@@ -68,12 +69,12 @@ run top-20. The top's kit-update ECO was run on run top-19's frozen top
 | top channels 12 um at most | 5 um | top-19 |
 | SLVT at most 35% of cells per level | lane 1.43%, top 3.60% | lane-18, top-18 |
 | insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 621.0 to 734.9 ps across the hierarchy (113.8 ps); ctrl_clk within its cap; lane skew 54.8 ps | lane-19, top-19 |
-| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.33%; top VDD 0.95%, VSS 1.56% | lane-19, top-20 |
-| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-19, top-20 |
-| power | lane 36.3 mW, top 297.7 mW on the workload | lane-19, top-20 |
+| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.33%; top VDD 0.95%, VSS 1.56% | lane-20, top-21 |
+| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-20, top-21 |
+| power | lane 36.3 mW, top 297.7 mW on the workload | lane-20, top-21 |
 | kit update | the update costs the frozen lane 41.5 ps of setup (to -17.6 ps) and 10.1 ps of mean clock arrival; the ECO lane signs off at +24.7 ps | kit-e4 |
 
-![Routed top, run top-20: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
+![Routed top, run top-20 (run top-21 draws the same picture): the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
 The lane's clock tree and the top's trunk are described in `doc/plan.rst`
 (Clock trees as built). The benches cover 100% of the RTL's lines and branches
