@@ -390,8 +390,12 @@ no part in it and read only the requirements and the plan.
        touches on placement estimates, which understate the routed
        capacitance of the long strip nets by about 25%, so it left the
        error stop unchanged while reading it as met (``runs/top-balance.rst``).
-     - sign-off's slack and electrical groups on run lane-19 (pass); at the
-       top on run top-19, open
+       On run top-21 three rounds took setup from -81.1 ps to -2.9 ps and
+       hold from -36.6 ps to -0.4 ps at sign-off, with no marker; the
+       fourth stopped on RSZ-0074 in the slew repair, and the stage now
+       ends with the round before in that case (``runs/signoff-8.rst``).
+     - sign-off's slack and electrical groups on run lane-20 (pass); at the
+       top on run top-21, open (three misses within 5 ps)
    * - h
      - The lane's port budgets assumed that its registers sit at the top's
        mean clock arrival; lane 7's registers came up to 115 ps later, so
@@ -402,7 +406,9 @@ no part in it and read only the requirements and the plan.
        budgets included, is in the plan (Timing budgets). With the top's
        sinks on the trunk (run top-19) the levels meet at SS, and hold at
        the ``rslt_`` inputs misses by 25.6 ps at FF (80.7 ps on run top-18)
-       through the corners' drift of item r.
+       through the corners' drift of item r. On run top-21 hold at the
+       ``rslt_`` inputs passes at FF and setup misses by 2.9 ps at six of
+       them (``runs/signoff-8.rst``).
      - flat timing at SS and FF and sign-off's slack group at the top;
        open
    * - i
@@ -422,8 +428,10 @@ no part in it and read only the requirements and the plan.
        by 68.7 ps on run top-19 (123.0 ps on run top-18): 764 ps in the top,
        257 ps of it in two x0.2 five-input gates. Run top-20 keeps those
        gates out of the top's synthesis and puts the top's sinks 45 ps after
-       the lanes'; a register stage would be an RTL change.
-     - sign-off's slack group at the top; open
+       the lanes'; a register stage would be an RTL change. On runs top-20
+       and top-21 the path is met at sign-off.
+     - sign-off's slack group at the top on run top-21: the error stop is
+       not among the misses
    * - k
      - Lane 7's chain ends reached ``scan_out`` with -50.1 ps of output
        setup, lane 7's clock being the latest.
@@ -451,8 +459,10 @@ no part in it and read only the requirements and the plan.
      - The lane's routed repair mends them (none left on run lane-18). The
        top, with its routed repair running, has 2 at SS on run top-19
        (354.5 ps at ``place10218/A``, 324.4 ps at lane 3's
-       ``bcast_lit[16]``; 27 on run top-18).
-     - sign-off's electrical group; open at the top
+       ``bcast_lit[16]``; 27 on run top-18). Runs top-20 and top-21 have one,
+       324.4 ps at ``place10900/A`` on the net of ``bcast_rd_addr[17]``,
+       which three repair rounds left unchanged (cause not found).
+     - sign-off's electrical group; open at the top (run top-21)
    * - n
      - The kit update's 12% more wire capacitance had no measured margin.
      - serious
@@ -506,6 +516,8 @@ no part in it and read only the requirements and the plan.
        Run top-20 still missed by 12.2 ps at FF, its held port buffers
        stopping the hold repair; the repair stage now steps those buffers
        to slower cells in place (-11.6 to +2.8 ps on a trial on top-20's
-       database; ``runs/signoff-7.rst``). Run top-21 uses it and has no
-       sign-off yet.
+       database; ``runs/signoff-7.rst``). On run top-21 hold at the
+       ``rslt_`` inputs passes at FF at sign-off; the steps cost the setup
+       side 2.9 ps at six result ports of lanes 6 and 7, and one other
+       endpoint misses hold by 0.4 ps (``runs/signoff-8.rst``).
      - ``make flat-timing`` at FF and sign-off's hold at FF; open
