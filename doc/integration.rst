@@ -67,9 +67,13 @@ clock pin                     insertion and skew                          run
                               33.8 ps
 ``rrx_top`` ``core_clk`` to   388.6 to 397.4 ps at SS on the routed       top-21
 the eight lane pins           parasitics (spread 8.8 ps)
-``rrx_top`` ``core_clk`` to   621.0 to 734.9 ps at SS (113.8 ps), against top-19
+``rrx_top`` ``core_clk``     top registers' mean 678.6 ps at SS,         top-21
+                              558.7 ps at TT, 492.3 ps at FF; port skew
+                              24.2 ps; clock slew 25.3 ps
+``rrx_top`` ``core_clk`` to   631.7 to 765.5 ps at SS (133.8 ps), against top-21
 every sink                    the 595 ps cap and the 100 ps window
-``rrx_top`` ``ctrl_clk``      within its 714 ps cap                       top-19
+``rrx_top`` ``ctrl_clk``      registers' mean 684.2 ps at SS; up to       top-21
+                              725.9 ps against its 714 ps cap
 ============================= =========================================== =========
 
 The top's own core registers are aimed 45 ps after the lanes' mean at SS
@@ -77,7 +81,7 @@ The top's own core registers are aimed 45 ps after the lanes' mean at SS
 corners' drift of the lanes' tree against the top's delay cells leaves hold
 at the ``rslt_`` inputs at FF. The 595 ps insertion cap is missed, and the
 shader core must balance the ALUs and the sequencer against the arrivals
-above; ``signoff/pending`` lists the miss. The ECO lane's arrivals are
+above; ``signoff/pending`` lists the misses, ``ctrl_clk``'s cap included. The ECO lane's arrivals are
 given below; the ECO top's are not measured yet.
 
 Power
@@ -88,7 +92,7 @@ VDD and VSS are on an M8 and M9 mesh fed from bumps every 50 um each way
 ``scripts/bump_sources.tcl``). The lanes take their supplies on M5 straps
 through via stacks from the mesh. The static drop limit of 3% per rail is
 shared as 2.5% in the top and 0.5% in the lanes. Sign-off reads 0.33% in
-the lane (run lane-20) and VDD 0.95%, VSS 1.56% at the top (run top-20).
+the lane (run lane-20) and VDD 0.95%, VSS 1.56% at the top (run top-21).
 
 Scan chains
 -----------
