@@ -145,3 +145,45 @@ were set back to before the views and the ECO that read them.
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit
 ``308cc2b`` in 1,458 s.
+
+Kit-update ECO of the top, run kit-e5
+-------------------------------------
+
+Run kit-e5 is ``make eco-top`` (three rounds) on run top-21's final
+database with run kit-e4's ECO lane under it. Rounds 1 and 2 ran on six
+threads beside the top's sign-off (3,894 s and 4,236 s). After round 2
+make turned to the ECO lane's first round, since ``flow/eco_round.tcl``,
+one of its inputs by date, had been checked out again with the same
+content; that run was killed by the system (memory, beside the own checks)
+before it wrote anything but its log, so the ECO lane's databases are
+kit-e4's, and its first round's log is lost. Round 3 of the top then ran on
+its own, with the ECO lane's views marked as made (``make -o``), on twelve
+threads. The stages' own figures (the slow corner; hold at FF):
+
+=========================== =========== =========== ===========
+figure                      setup WNS   setup TNS   hold WNS
+=========================== =========== =========== ===========
+frozen top, updated rules   -26.4 ps    -581.0 ps   -14.5 ps
+round 1                     -37.1 ps    -135.0 ps   +5.8 ps
+round 2                     -9.4 ps     -31.8 ps    +8.2 ps
+round 3                     -0.5 ps     -0.5 ps     +8.2 ps
+=========================== =========== =========== ===========
+
+No banned instance is in the top at any round. The update moves the lane
+pins from 388.6 to 397.4 ps to 419.6 to 451.8 ps on the routed trunk, and
+the heads were corrected to a goal of 765.9 ps. Round 1 stepped 49 result
+port buffers, round 2 20 more; every round's detailed routing ended with
+no marker. After round 2 the worst paths are the issue queue into the
+swizzle checker's ``distinct`` registers (-9.4 ps); round 1's worst, -37.1 ps
+from ``u_issue_queue.entry[291]`` into lane 7, is mended.
+
+Round 3 took 1,727 s, the finish 89 s. It ends at setup -0.5 ps on one
+endpoint (``rslt_data[818]`` into lane 6) and hold +8.2 ps at FF (+17.7 ps
+at TT), with no marker, and six pins over the slew limit in the stage's
+report (377.2 ps at ``place10900/A``, the frozen top's one slew pin, then
+339.4, 327.0, 325.6, 322.3 and 321.8 ps, all on the lanes' broadcast nets).
+The ECO's sign-off (``signoff run signoff/rrx_top_eco.toml``, the command
+of ``make signoff-eco-top``, run directly since make would have remade the
+ECO lane by date) was started at the end of the session and has no result
+in this record; neither has the top's ECO hand-off or either level's
+release run of the top.

@@ -41,9 +41,18 @@ and the stage now ends that way by itself (the record says what was and
 was not rebuilt).
 
 Every miss stands in `signoff/pending` with its figure and cause. The clock
-insertion cap of 595 ps is missed (sinks from 621.0 to 734.9 ps on run
-top-19): two trunk designs were built, and a third, with wide wires on M6
-and M7, is not.
+insertion cap of 595 ps is missed (sinks from 631.7 to 765.5 ps on run
+top-21, and `ctrl_clk` 11.9 ps over its 714 ps cap): two trunk designs were
+built, and a third, with wide wires on M6 and M7, is not. The project's own
+checks on runs lane-20 and top-21 pass for scan flush, X propagation, the
+SLVT share, the top's floorplan and the spread-load drop; flat timing
+(setup -13.4 ps, hold -8.0 ps through `rslt_`), the clock check and the
+lane's routed utilization (47.17% against 47.5% to 50%) fail and are
+listed.
+
+The top's kit-update ECO on run top-21 (run kit-e5, three rounds) ends at
+setup -0.5 ps and hold +8.2 ps in its own timing, with six slew pins on
+the lanes' broadcast nets; it has no sign-off yet.
 
 The lane of the same commit (run lane-20, `runs/signoff-7.rst`) was rebuilt
 by make from an empty build folder: every stage figure equals lane-19's,
