@@ -122,8 +122,12 @@ extraction; three rounds of repair and incremental routing bring it to
 kit-e4, ``runs/signoff-7.rst``). The lane's mean clock arrival moves from
 285.5 to 295.6 ps at SS and from 190.6 to 198.0 ps at FF, and its skew from
 54.8 to 62.8 ps. The
-top's ECO on the current frozen top is not built yet; on run top-19 it
-failed (``runs/kit-eco.rst``).
+top's ECO on run top-21 (run kit-e5, ``runs/signoff-8.rst``) swaps nothing
+either; the update moves the lane pins from 388.6 to 397.4 ps to 419.6 to
+451.8 ps on the routed trunk, and three rounds take setup from -26.4 ps to
+-0.5 ps with hold at +8.2 ps in the ECO's own timing, leaving six slew pins
+on the broadcast nets. It has no sign-off yet, so the ECO top's hand-off
+views are not made.
 
 Hand-off views
 --------------
