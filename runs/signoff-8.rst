@@ -182,8 +182,22 @@ endpoint (``rslt_data[818]`` into lane 6) and hold +8.2 ps at FF (+17.7 ps
 at TT), with no marker, and six pins over the slew limit in the stage's
 report (377.2 ps at ``place10900/A``, the frozen top's one slew pin, then
 339.4, 327.0, 325.6, 322.3 and 321.8 ps, all on the lanes' broadcast nets).
-The ECO's sign-off (``signoff run signoff/rrx_top_eco.toml``, the command
-of ``make signoff-eco-top``, run directly since make would have remade the
-ECO lane by date) was started at the end of the session and has no result
-in this record; neither has the top's ECO hand-off or either level's
-release run of the top.
+The ECO's sign-off (``signoff run signoff/rrx_top_eco.toml -j 12 --record``,
+the command of ``make signoff-eco-top``, run directly since make would have
+remade the ECO lane by date) was started at the end of the session. Its
+groups that had ended when this record was written (after 4,548 s)::
+
+   PASS frozen (pins, pin order, outline, logic, ports), mutants, placement,
+        grid, lvs, macros, power, crossings, parasitics, corners,
+        exceptions, clocks, constrained, sdc, routing, and every check
+        before them
+   FAIL electrical  slew: 6 pins over at SS (place10900/A 377.2 ps,
+                    place9721/A 339.4 ps), 3 at TT, 2 at FF, in both modes
+   FAIL slack       setup/func/SS -2.6 ps on 2 endpoints (rslt_data[818]
+                    into lane 6); every hold item passes
+
+``signoff/pending`` has no row for ``rrx_top-eco`` (the ``rrx_top`` rows
+do not cover it: its misses print no pending reason), so the verdict of
+this run is SIGNOFF FAIL. The drop check and DRC had not ended, and no row
+was added after the run. The ECO top's hand-off and the release runs of
+the top are not made.
