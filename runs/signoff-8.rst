@@ -196,8 +196,14 @@ groups that had ended when this record was written (after 4,548 s)::
    FAIL slack       setup/func/SS -2.6 ps on 2 endpoints (rslt_data[818]
                     into lane 6); every hold item passes
 
+The run ended after 5,130 s with the drop check (VDD 0.97%, VSS 1.58%), DRC (414 windows), levels
+and goals passing::
+
+   SIGNOFF FAIL rrx_top-eco (not signed off): 28 passed; failed: slack,
+   electrical; not applicable: antenna, rebuilt, faults, record
+
 ``signoff/pending`` has no row for ``rrx_top-eco`` (the ``rrx_top`` rows
-do not cover it: its misses print no pending reason), so the verdict of
-this run is SIGNOFF FAIL. The drop check and DRC had not ended, and no row
-was added after the run. The ECO top's hand-off and the release runs of
+do not cover it: its misses print no pending reason), so the misses fail
+the run; no row was added after it. Hold reads +7.1 ps, power 301.8 mW;
+``runs/signoff.csv`` holds the run's figures under ``rrx_top-eco``. The ECO top's hand-off and the release runs of
 the top are not made.

@@ -52,3 +52,22 @@ rrx_top,setup_slack_ns,-0.002918
 rrx_top,synth_cells,9145
 rrx_top,timed_endpoints,18088
 rrx_top,wire_length_um,465298
+rrx_top-eco,bench_cycles,4275
+rrx_top-eco,bench_lanes,8
+rrx_top-eco,bench_measure_end_ns,3040.1
+rrx_top-eco,bench_measure_start_ns,1164.1
+rrx_top-eco,bench_operands_per_cycle,96
+rrx_top-eco,cell_area_um2,2059.83
+rrx_top-eco,core_area_um2,202607
+rrx_top-eco,die_area_um2,203849
+rrx_top-eco,excepted_endpoints,16
+rrx_top-eco,exceptions,10
+rrx_top-eco,hold_slack_ns,0.007107
+rrx_top-eco,max_delays_ns,7.814
+rrx_top-eco,operands_per_lane_cycle,12
+rrx_top-eco,period_ns,0.938
+rrx_top-eco,power_mw,301.804
+rrx_top-eco,setup_slack_ns,-0.002643
+rrx_top-eco,synth_cells,9145
+rrx_top-eco,timed_endpoints,18088
+rrx_top-eco,wire_length_um,465196

@@ -54,8 +54,9 @@ The top's kit-update ECO on run top-21 (run kit-e5, three rounds) ends at
 setup -0.5 ps and hold +8.2 ps in its own timing, with six slew pins on
 the lanes' broadcast nets. Its sign-off fails on those slew pins and on
 setup -2.6 ps at two `rslt_` inputs of lane 6 (no pending row for the ECO
-level); frozen pins and outline, LVS, routing, clocks and hold pass
-(`runs/signoff-8.rst`).
+level), so it reads SIGNOFF FAIL at `rrx_top-eco` (28 checks passed);
+frozen pins and outline, DRC, LVS, routing, clocks, the drop check and
+hold pass (`runs/signoff-8.rst`).
 
 The lane of the same commit (run lane-20, `runs/signoff-7.rst`) was rebuilt
 by make from an empty build folder: every stage figure equals lane-19's,
