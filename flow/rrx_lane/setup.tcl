@@ -27,7 +27,12 @@ set scan_band 10.0
 set scan_chain_limit 1200
 
 # FLOORPLAN
-set core_height 184.68        ;# 684 rows
+# 669 rows. At 684 rows the routed lanes of runs lane-19 and lane-20 used
+# 47.17% of the core (9,662 um2 of cells and banks in 20,485 um2), under the
+# 47.5% to 50% window of the partition's 48% sizing; 669 rows bring the same
+# cells to about 48.2% and the die to about 20,350 um2 (goal 19,800 to
+# 21,000 um2). The rows come off the register region north of the banks.
+set core_height 180.63
 set core_margin 0.54
 set strip_height 9.99         ;# 37 rows
 set channel_width 22.0
@@ -86,9 +91,11 @@ set hold_margin 10
 set route_adjustment 0.25
 set route_allow_congestion 0
 set route_congestion_iterations 100
-# The detailed router runs on eight of the machine's fifteen cores, a
-# fixed count so that a rerun repeats.
-set route_threads 8
+# The detailed router and the routed repair run on fourteen of the
+# machine's fifteen cores, a fixed count so that a rerun repeats; the
+# lane's routing has the machine to itself, since the top waits for its
+# views.
+set route_threads 14
 
 # A few markers can hold out against every later iteration, each of which
 # takes minutes, so the router stops after this many; the rest is on record.
