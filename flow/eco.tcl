@@ -25,9 +25,13 @@ estimate_parasitics -placement
 read_parasitics $build/8_route.spef
 report_stage 9_eco_start
 
-# The level's own tree script, for its hook below.
+# The level's own tree script, for its hook below, and the level's own
+# repair script, for the hook after the slew repair.
 if {[file exists flow/$design/cts.tcl]} {
   source flow/$design/cts.tcl
+}
+if {[file exists flow/$design/eco.tcl]} {
+  source flow/$design/eco.tcl
 }
 
 # True when every cell keeps its place, orientation and master and every
@@ -68,8 +72,8 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   # Slew repair builds its buffer trees from the global routes too, and in
   # the top's fourth round it stopped on RSZ-0074 before any change (run
-  # top-21). Such a round is dropped: the stage ends with the database and
-  # SPEF that the round before wrote, which are the ones loaded.
+  # top-21), which left that round's setup, hold and port-buffer repairs
+  # undone. Where it stops before any change, the round goes on without it.
   if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
     if {$message ne "RSZ-0074" || $round == 1} {
       error $message
@@ -77,8 +81,13 @@ for {set round 1} {$round <= 4} {incr round} {
     if {![eco_unchanged $snapshot]} {
       utl::error FLW 92 "slew repair of round $round stopped on RSZ-0074 after changing the design"
     }
-    utl::warn FLW 91 "slew repair of round $round stopped on RSZ-0074 before any change; the stage ends with round [expr {$round - 1}]'s database"
-    break
+    utl::warn FLW 91 "slew repair of round $round stopped on RSZ-0074 before any change; the round goes on without it"
+  }
+  # LEVEL HOOK AFTER THE SLEW REPAIR
+  # A level whose own repair script defines eco_slew_hook mends there what
+  # the slew repair leaves (flow/rrx_top/eco.tcl).
+  if {[info procs eco_slew_hook] ne ""} {
+    eco_slew_hook
   }
   # Changed nets are timed on placement estimates until they are routed, and
   # the routed nets came out up to 22 ps slower on the lane's worst paths
@@ -102,10 +111,13 @@ for {set round 1} {$round <= 4} {incr round} {
     utl::warn FLW 90 "setup repair of round $round stopped on RSZ-0074; it repairs again without buffering"
     repair_timing {*}$setup_args -skip_buffering -skip_gate_cloning
   }
+  # Port buffers, which the repair may not touch, step back to faster cells
+  # where the routed setup falls short, if hold keeps its floor; then they
+  # take slower hold cells where the slow corner's setup keeps its floor
+  # (flow/eco_round.tcl).
+  fix_setup_at_port_buffers 0 $port_buffer_hold_floor $port_buffer_hold_ladder
   repair_timing -hold -hold_margin $eco_hold_margin
-  # Port buffers, which the repair may not touch, take slower hold cells
-  # where the slow corner's setup keeps 5 ps (flow/eco_round.tcl).
-  fix_hold_at_port_buffers $eco_hold_margin 5 $port_buffer_hold_ladder
+  fix_hold_at_port_buffers $eco_hold_margin $port_buffer_setup_floor $port_buffer_hold_ladder
   fix_hold_at_endpoints $eco_hold_margin eco_hold
 
   eco_legalise $snapshot

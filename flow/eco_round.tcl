@@ -188,32 +188,91 @@ proc swap_port_buffer {inst cell} {
   $inst setDoNotTouch 1
 }
 
+# The kept port buffer that drives endpoint PIN, or NULL.
+proc port_buffer_driver {block pin} {
+  set name [get_full_name $pin]
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} { return NULL }
+  # The database keeps the bus brackets of hierarchical names escaped.
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} { return NULL }
+  set net [[$inst findITerm $term_name] getNet]
+  if {$net eq "NULL" || ![$net isDoNotTouch]} { return NULL }
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  if {$driver eq "NULL" || ![$driver isDoNotTouch]} { return NULL }
+  return $driver
+}
+
+# The floors of the two ladder procedures below. A hold step is judged on
+# placement estimates for the stepped buffer's nets, and routed those came
+# out up to 7.9 ps slower: on run top-21 six rslt_ inputs of lanes 6 and 7
+# that kept the former floor of 5 ps on estimates missed setup at sign-off
+# by up to 2.9 ps. The setup floor is therefore 10 ps. A step back is judged
+# the same way, and routing took 3.7 ps of hold from the estimate on that
+# run (run_stop to status_running), so a step back keeps 4 ps of hold.
+set port_buffer_setup_floor 10
+set port_buffer_hold_floor 4
+
+# Buffers stepped back in this session, which the hold ladder then leaves.
+set port_buffers_stepped_back {}
+
+# SETUP AT PORT BUFFERS
+# Where an endpoint behind a kept port buffer misses setup by MARGIN on the
+# loaded parasitics, its buffer steps back one cell of the ladder, towards
+# faster cells; a step that leaves the endpoint less than FLOOR of hold
+# (the worst corner, FF) is taken back. A narrower or equal cell keeps its
+# place, so no room is sought.
+proc fix_setup_at_port_buffers {margin floor ladder} {
+  global port_buffers_stepped_back
+  set block [ord::get_db_block]
+  set steps {}
+  foreach pin [all_registers -data_pins] {
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup >= $margin} continue
+    set driver [port_buffer_driver $block $pin]
+    if {$driver eq "NULL" || [dict exists $steps $driver]} continue
+    set step [lsearch -exact $ladder [[$driver getMaster] getName]]
+    if {$step <= 0} continue
+    dict set steps $driver [list $pin [lindex $ladder $step] [lindex $ladder [expr {$step - 1}]]]
+  }
+  dict for {driver step} $steps {
+    swap_port_buffer $driver [lindex $step 2]
+  }
+  set taken 0
+  set kept 0
+  dict for {driver step} $steps {
+    lassign $step pin from to
+    if {[get_property $pin slack_min] < $floor} {
+      swap_port_buffer $driver $from
+      incr kept
+      continue
+    }
+    incr taken
+    dict set port_buffers_stepped_back [$driver getName] 1
+  }
+  utl::info FLW 93 "$taken port buffers stepped back to faster cells for setup; $kept kept their cells by the hold floor"
+  return $taken
+}
+
 proc fix_hold_at_port_buffers {margin floor ladder} {
+  global port_buffers_stepped_back
   set block [ord::get_db_block]
   set rows [port_buffer_rows]
   set changed {}
-  set stuck {}
+  set stuck $port_buffers_stepped_back
   set blocked 0
   for {set pass 0} {$pass < [llength $ladder]} {incr pass} {
     set steps {}
     foreach pin [all_registers -data_pins] {
       set hold [get_property $pin slack_min]
       if {$hold eq "" || $hold >= $margin} continue
-      set name [get_full_name $pin]
-      if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} continue
-      # The database keeps the bus brackets of hierarchical names escaped.
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-      }
-      if {$inst eq "NULL"} continue
-      set net [[$inst findITerm $term_name] getNet]
-      if {$net eq "NULL" || ![$net isDoNotTouch]} continue
-      set driver NULL
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { set driver [$term getInst] }
-      }
-      if {$driver eq "NULL" || ![$driver isDoNotTouch] || [dict exists $stuck [$driver getName]]} continue
+      set driver [port_buffer_driver $block $pin]
+      if {$driver eq "NULL" || [dict exists $stuck [$driver getName]]} continue
       set step [lsearch -exact $ladder [[$driver getMaster] getName]]
       if {$step < 0 || $step + 1 >= [llength $ladder]} {
         dict set stuck [$driver getName] 1

@@ -241,6 +241,14 @@ utl::info FLW 84 "$swapped banned cells swapped for another Vt, $split replaced 
 # and a repair whose buffering stops on RSZ-0074 (a global route that misses
 # a pin of its net) repairs again that way.
 repair_design -slew_margin 5 -cap_margin 5
+# A level's own repair script mends what the slew repair leaves, as in the
+# repair stage (flow/eco.tcl, flow/rrx_top/eco.tcl).
+if {[file exists flow/$design/eco.tcl]} {
+  source flow/$design/eco.tcl
+  if {[info procs eco_slew_hook] ne ""} {
+    eco_slew_hook
+  }
+}
 set setup_args [list -setup -setup_margin 25 -repair_tns 100 {*}$route_setup_repair_args]
 if {$round >= 3} {
   lappend setup_args -skip_buffering -skip_gate_cloning
@@ -252,10 +260,11 @@ if {[catch {repair_timing {*}$setup_args} message]} {
   utl::warn FLW 90 "setup repair of round $round stopped on RSZ-0074; it repairs again without buffering"
   repair_timing {*}$setup_args -skip_buffering -skip_gate_cloning
 }
+fix_setup_at_port_buffers 0 $port_buffer_hold_floor $port_buffer_hold_ladder
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # HOLD CELLS, LEGALISATION, WIRES AND ROUTE (flow/eco_round.tcl)
-fix_hold_at_port_buffers $eco_hold_margin 5 $port_buffer_hold_ladder
+fix_hold_at_port_buffers $eco_hold_margin $port_buffer_setup_floor $port_buffer_hold_ladder
 fix_hold_at_endpoints $eco_hold_margin ${prefix}_hold
 
 eco_legalise $snapshot

@@ -1,0 +1,85 @@
+# The top's own steps in the repair on the routed database (flow/eco.tcl).
+
+# SLEW THAT THE SLEW REPAIR LEAVES
+# repair_design finds a load over its margined slew limit on the loaded
+# parasitics, which are the routed SPEF for every net that the round has not
+# changed, but it decides where to buffer on a placement estimate of the net
+# (a Steiner tree with the average wire RC) and inserts nothing where that
+# estimate stays under the limit; a BUFx24 driver, the largest, cannot be
+# sized up either. So runs top-20 and top-21 kept place10900/A, on the net of
+# bcast_rd_addr[17] from a BUFx24 to lanes 3 and 4, at 324.4 ps against the
+# cells' 320 ps at sign-off through every round. A signal net that still
+# has a load over the limit less the slew repair's margin after the slew
+# repair is repaired again by length, which the estimate does not decide:
+# its wire length limit is half its longest driver-to-load distance, so that
+# repeaters split the longest run. A net shorter than twice the shortest
+# length that is worth a repeater is left and named in the log.
+set eco_slew_limit 320
+set eco_slew_margin 5
+set eco_slew_shortest 20.0
+
+proc eco_slew_hook {} {
+  global eco_slew_limit eco_slew_margin
+  fix_slew_by_length $eco_slew_limit $eco_slew_margin
+}
+
+# The signal nets with a load pin whose slew exceeds THRESHOLD ps at any
+# corner: a dictionary from each net to its database net and worst slew.
+proc slew_violating_nets {threshold} {
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $threshold} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+    if {![dict exists $nets $net] || [lindex [dict get $nets $net] 1] < $slew} {
+      dict set nets $net [list $db_net $slew]
+    }
+  }
+  return $nets
+}
+
+proc fix_slew_by_length {limit margin} {
+  global eco_slew_shortest
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set before [llength [$block getInsts]]
+  set repaired 0
+  set short {}
+  dict for {sta_net entry} [slew_violating_nets $threshold] {
+    lassign $entry net slew
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] ok x y
+      if {!$ok} continue
+      if {[$term isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$term isInputSignal]} {
+        lappend loads [list $x $y]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set span 0
+    foreach load $loads {
+      set distance [expr {(abs([lindex $load 0] - [lindex $driver 0]) + abs([lindex $load 1] - [lindex $driver 1])) / double($dbu)}]
+      set span [expr {max($span, $distance)}]
+    }
+    set length [expr {$span / 2.0}]
+    if {$length < $eco_slew_shortest} {
+      lappend short [format "%s (%.1f ps, %.1f um)" [$net getName] $slew $span]
+      continue
+    }
+    utl::info FLW 94 [format "net %s: load slew %.1f ps, longest run %.1f um, repaired to runs of %.1f um" \
+      [$net getName] $slew $span $length]
+    rsz::repair_net_cmd $sta_net [sta::distance_ui_sta $length] $margin $margin
+    incr repaired
+  }
+  set added [expr {[llength [$block getInsts]] - $before}]
+  utl::info FLW 95 "$repaired nets over [format %.0f $threshold] ps repaired by length, $added cells added; [llength $short] too short: $short"
+  return $repaired
+}
