@@ -267,6 +267,14 @@ logic. At 110.88 x 200 = 22,176 um2, 48% leaves 0.48 x 22,176 - 5,618 =
 5,027 um2 for cells and taps. The cell-area figure is an estimate until the
 first synthesis.
 
+**As built.** The lane's core is 110.916 x 180.63 um (669 rows of 0.27 um)
+inside a 0.54 um margin, a die of 111.996 x 181.71 um = 20,350.8 um2 (goal
+19,800 to 21,000 um2). The rows come off the logic area north of the banks.
+At 684 rows (184.68 um) the routed lanes of runs lane-19 and lane-20 used
+47.17% of the core, under the 47.5% to 50% window of the 48% sizing; at 669
+rows the routed lane of run lane-21 uses 48.51% (``scripts/check_floorplan.tcl``
+on its final database).
+
 **Channel width.** Each channel carries 256 read-data and 256 write-data nets
 between its two macros and the logic north of them. They run north on the
 vertical layers M3 (pitch 0.036 um) and M5 (pitch 0.048 um), since the macros
@@ -321,8 +329,8 @@ that carry wiring only (12 um at most). The strip along the south edge is
 
    height = 200 + 20 + about 5 of margin = 225 um
 
-As built, the strip is 30 um tall and the die 932.1 x 225.2 um (the lanes are
-193 um tall). At 20 um the strip's middle, where the queue and swizzle send the
+As built, the strip is 30 um tall and the die 932.094 x 214.65 um (the lanes are
+181.7 um tall; run top-22's floorplan). At 20 um the strip's middle, where the queue and swizzle send the
 window command east and west, overflowed global routing by up to six tracks
 a GCell on M6 (run top-9); at 30 um, with the queue and swizzle placed at a
 density of 0.4, global route has no overflow (trial t1, ``runs/top-route.rst``).

@@ -18,9 +18,13 @@ set eco_slew_limit 320
 set eco_slew_margin 5
 set eco_slew_shortest 20.0
 
+# The hook runs after the slew repair of every round, before the timing
+# repairs (flow/eco.tcl, flow/kit_eco.tcl): the slew repair by length, then
+# hold cells on the paths that the round before left short of hold.
 proc eco_slew_hook {} {
-  global eco_slew_limit eco_slew_margin
+  global eco_slew_limit eco_slew_margin eco_path_hold_floor eco_path_setup_room
   fix_slew_by_length $eco_slew_limit $eco_slew_margin
+  fix_hold_on_paths $eco_path_hold_floor $eco_path_setup_room eco_path_hold
 }
 
 # The signal nets with a load pin whose slew exceeds THRESHOLD ps at any
@@ -82,4 +86,75 @@ proc fix_slew_by_length {limit margin} {
   set added [expr {[llength [$block getInsts]] - $before}]
   utl::info FLW 95 "$repaired nets over [format %.0f $threshold] ps repaired by length, $added cells added; [llength $short] too short: $short"
   return $repaired
+}
+
+# HOLD ON THE PATH
+# The resizer's hold repair and the hold cells in front of endpoints
+# (flow/eco_round.tcl) both need setup room at the endpoint. Run top-21 left
+# u_scheduler.status_running 0.4 ps short of hold at FF from
+# u_ctrl_regs.run_stop: the same register's input also ends the error stop
+# from the eight lanes, whose setup is tight, so neither repair added delay
+# there, although the run_stop branch has room. An endpoint whose hold on the
+# loaded parasitics is under FLOOR therefore gets a hold cell in front of the
+# input pin of its worst hold path that is nearest the endpoint and keeps
+# ROOM ps of setup slack at the slow corner; each pass times the design
+# again, up to three cells an endpoint. The paths are read before each pass's
+# edits, since a path object read after an edit crashes the tool.
+set eco_path_hold_floor 2.0
+set eco_path_setup_room 40.0
+
+proc hold_path_pin {endpoint room} {
+  set ends [find_timing_paths -path_delay min -to $endpoint -group_path_count 1]
+  if {![llength $ends]} { return "" }
+  set points [get_property [lindex $ends 0] points]
+  set block [ord::get_db_block]
+  for {set i [expr {[llength $points] - 1}]} {$i > 0} {incr i -1} {
+    set pin [get_property [lindex $points $i] pin]
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin is_register_clock]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $room} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+    return [get_full_name $pin]
+  }
+  return ""
+}
+
+proc fix_hold_on_paths {floor room prefix} {
+  global hold_cell
+  set inserted 0
+  set left {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set targets {}
+    foreach pin [all_registers -data_pins] {
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold >= $floor} continue
+      set target [hold_path_pin $pin $room]
+      set name [get_full_name $pin]
+      if {$target eq ""} {
+        dict set left $name 1
+        continue
+      }
+      dict unset left $name
+      utl::info FLW 96 [format "hold %.1f ps at %s: a hold cell in front of %s" $hold $name $target]
+      dict set targets $target 1
+    }
+    set count 0
+    foreach target [dict keys $targets] {
+      set cell ${prefix}_[incr ::eco_path_hold_count]
+      if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $target] \
+                    -buffer_name $cell -net_name ${cell}_net} message]} {
+        utl::warn FLW 97 "no hold cell in front of $target: $message"
+        continue
+      }
+      incr count
+    }
+    incr inserted $count
+    if {!$count} break
+  }
+  utl::info FLW 98 "$inserted hold cells on hold paths under [format %.1f $floor] ps; [dict size $left] endpoints with no pin of $room ps setup room: [dict keys $left]"
+  return $inserted
 }
