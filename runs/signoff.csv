@@ -4,18 +4,18 @@ rrx_lane,bench_lanes,8
 rrx_lane,bench_measure_end_ns,3040.1
 rrx_lane,bench_measure_start_ns,1164.1
 rrx_lane,bench_operands_per_cycle,96
-rrx_lane,cell_area_um2,3963.56
-rrx_lane,core_area_um2,20484
-rrx_lane,die_area_um2,20804.4
+rrx_lane,cell_area_um2,4022.97
+rrx_lane,core_area_um2,20034.8
+rrx_lane,die_area_um2,20350.8
 rrx_lane,excepted_endpoints,0
 rrx_lane,exceptions,2
-rrx_lane,hold_slack_ns,0.007165
+rrx_lane,hold_slack_ns,0.007849
 rrx_lane,period_ns,0.938
-rrx_lane,power_mw,36.2531
-rrx_lane,setup_slack_ns,0.023873
+rrx_lane,power_mw,36.2251
+rrx_lane,setup_slack_ns,0.02598
 rrx_lane,synth_cells,26798
 rrx_lane,timed_endpoints,20306
-rrx_lane,wire_length_um,333252
+rrx_lane,wire_length_um,336076
 rrx_lane-eco,bench_cycles,4275
 rrx_lane-eco,bench_lanes,8
 rrx_lane-eco,bench_measure_end_ns,3040.1
