@@ -14,17 +14,28 @@
 # its wire length limit is half its longest driver-to-load distance, so that
 # repeaters split the longest run. A net shorter than twice the shortest
 # length that is worth a repeater is left and named in the log.
+# Only nets that the slew repair left as they were at the round's start are
+# judged: the nets that it rebuffers keep reading their old load slews in
+# the same session (on run top-22's routed database it reported 56 slew
+# violations and 49 of them read the same figures after its buffering),
+# and the first try of run top-22 repaired those 49 again by length, 98
+# cells, before a round whose route left 288 markers.
 set eco_slew_limit 320
 set eco_slew_margin 5
 set eco_slew_shortest 20.0
 
 # The hook runs after the slew repair of every round, before the timing
-# repairs (flow/eco.tcl, flow/kit_eco.tcl): the slew repair by length, then
-# hold cells on the paths that the round before left short of hold.
+# repairs (flow/eco.tcl, flow/kit_eco.tcl): the slew repair by length, then,
+# from the second round on, hold cells on the paths that the round before
+# left short of hold. The first round's hold misses on the routed database
+# are the resizer's (run top-22's first try put 18 hold cells into the
+# strip's middle there, where that round's route then left 288 markers).
 proc eco_slew_hook {} {
-  global eco_slew_limit eco_slew_margin eco_path_hold_floor eco_path_setup_room
-  fix_slew_by_length $eco_slew_limit $eco_slew_margin
-  fix_hold_on_paths $eco_path_hold_floor $eco_path_setup_room eco_path_hold
+  global eco_slew_limit eco_slew_margin eco_path_hold_floor eco_path_setup_room round snapshot
+  fix_slew_by_length $eco_slew_limit $eco_slew_margin [lindex $snapshot 0]
+  if {$round > 1} {
+    fix_hold_on_paths $eco_path_hold_floor $eco_path_setup_room eco_path_hold
+  }
 }
 
 # The signal nets with a load pin whose slew exceeds THRESHOLD ps at any
@@ -46,7 +57,7 @@ proc slew_violating_nets {threshold} {
   return $nets
 }
 
-proc fix_slew_by_length {limit margin} {
+proc fix_slew_by_length {limit margin net_pins} {
   global eco_slew_shortest
   set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
   set block [ord::get_db_block]
@@ -54,8 +65,16 @@ proc fix_slew_by_length {limit margin} {
   set before [llength [$block getInsts]]
   set repaired 0
   set short {}
+  set changed 0
   dict for {sta_net entry} [slew_violating_nets $threshold] {
     lassign $entry net slew
+    set pins [lsort [lmap term [$net getITerms] {
+      list [[$term getInst] getName] [[$term getMTerm] getName]
+    }]]
+    if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins} {
+      incr changed
+      continue
+    }
     set driver ""
     set loads {}
     foreach term [$net getITerms] {
@@ -84,7 +103,7 @@ proc fix_slew_by_length {limit margin} {
     incr repaired
   }
   set added [expr {[llength [$block getInsts]] - $before}]
-  utl::info FLW 95 "$repaired nets over [format %.0f $threshold] ps repaired by length, $added cells added; [llength $short] too short: $short"
+  utl::info FLW 95 "$repaired nets over [format %.0f $threshold] ps repaired by length, $added cells added; $changed changed by the slew repair and left; [llength $short] too short: $short"
   return $repaired
 }
 
