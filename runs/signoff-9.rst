@@ -89,3 +89,35 @@ and every other item of it passes (taps, layers, 892 pins on their edges,
 bank orientation, channels of 22.018 um, keep-outs, five chains of 916 to
 920 flops). ``runs/signoff.csv`` holds lane-21's figures under
 ``rrx_lane``.
+
+Kit-update ECO of the lane, run kit-e6
+--------------------------------------
+
+``make eco-lane ECO_THREADS=4`` on run lane-21's final database, beside the
+top's stages. The frozen lane has no instance of a banned cell
+(``reports/9_eco_1.banned.txt``: 0 before, 0 swapped, 0 split, 0 after),
+so the ECO is the repair under the updated views and extraction. On the
+updated views the frozen lane reads setup -15.6 ps at SS (+26.3 ps on the
+frozen views), registers' clock arrival 321.3 ps on the mean and 357.5 ps
+at the latest (``start.txt``; the frozen lane's flops read 310.6 ps and
+344.4 ps in its repair stage).
+
+=========== ============================================================
+round       figures (the flow's own timing on that round's extraction)
+=========== ============================================================
+1 (1,457 s) setup +10.2 ps, hold +8.1 ps
+2 (1,717 s) setup +24.0 ps, hold +8.1 ps
+3 (1,646 s) setup +23.6 ps, hold +8.2 ps
+=========== ============================================================
+
+``make signoff-eco-lane`` (``-j 8``, ``--record``, 960 s)::
+
+   SIGNOFF PASS rrx_lane-eco: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+Setup +23.2 ps at SS, hold +8.2 ps at FF, static drop 0.38%, registers'
+mean clock arrival 299.3 ps at SS (236.8 ps TT, 201.0 ps FF), clock skew
+64.3 ps, port skew 36.3 ps, clock slew 38.9 ps, power 36.7 mW, cell area
+4,024.6 um2; the frozen check (pins, pin order, outline against lane-21's
+final database) passes. ``runs/signoff.csv`` holds these under
+``rrx_lane-eco``.
