@@ -146,6 +146,20 @@ top-21  global route    -26.5    -252.7   +6.3 0        n/a n/a        signoff-7
 top-21  detailed route  -81.1    -1,437.6 -37  n/a      0   n/a        signoff-7.rst
 top-21  routed repair   -1.6     n/a      -0.4 n/a      0   n/a        signoff-8.rst
 top-21  sign-off        -2.9     n/a      -0.4 0        0   2,035.2    signoff-8.rst
+lane-21 placed          +11.1    0.0      n/a  n/a      n/a 3,694.8    signoff-9.rst
+lane-21 clock tree      +1.4     0.0      +8.9 n/a      n/a 4,079.3    signoff-9.rst
+lane-21 global route    -17.0    -537.6   +7.5 0        n/a 4,100.1    signoff-9.rst
+lane-21 detailed route  -18.2    -103.9   -5.1 n/a      0   4,100.1    signoff-9.rst
+lane-21 routed repair   +26.3    0.0      +7.8 n/a      0   4,101.2    signoff-9.rst
+lane-21 sign-off        +26.0    n/a      +7.8 0        0   4,023.0    signoff-9.rst
+kit-e6  ECO round 1     +10.2    0.0      +8.1 n/a      0   4,102.8    signoff-9.rst
+kit-e6  ECO round 2     +24.0    0.0      +8.1 n/a      0   4,102.9    signoff-9.rst
+kit-e6  ECO round 3     +23.6    0.0      +8.2 n/a      0   4,102.9    signoff-9.rst
+kit-e6  sign-off        +23.2    n/a      +8.2 0        0   4,024.6    signoff-9.rst
+top-22  placed          +2.2     0.0      n/a  n/a      n/a 1,726.3    signoff-9.rst
+top-22  clock tree      +2.2     0.0      +8.5 n/a      n/a 1,884.3    signoff-9.rst
+top-22  global route    -35.0    -175.9   +8.9 0        n/a 2,057.9    signoff-9.rst
+top-22  detailed route  -66.5    -1,191.8 -44  n/a      0   2,057.9    signoff-9.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -191,3 +205,7 @@ figure. Kit-e4's rows are the flow's own timing at the end of each round,
 on that round's extraction. Top-21's detailed-route row is the repair
 stage's first timing on the routed SPEF; its repair was stopped in its
 second round.
+
+Runs lane-21, kit-e6 and top-22 were made by make from an empty build folder
+on the 669-row lane (``signoff-9.rst``). Top-22's detailed-route row is the
+repair stage's first timing on the routed SPEF.

@@ -38,6 +38,11 @@ lane-21   synthesis 27, scan 10, floorplan 48, global place 116, place 56,
           clock tree 278, global route 93, detailed route 1,340 (14
           threads), routed repair 1,300 (two rounds), finish 39, views 47,
           46 and 48
+kit-e6    ECO round 1 1,457, round 2 1,717, round 3 1,646 (4 threads),
+          finish 51, views 73, 67 and 71
+top-22    synthesis 12, scan 5, floorplan 115, global place 50, place 118,
+          clock tree 785, global route 719, detailed route 1,478 (12
+          threads); routed repair: see below
 ========= ==================================================================
 
 Lane, run lane-21
@@ -118,6 +123,54 @@ round       figures (the flow's own timing on that round's extraction)
 Setup +23.2 ps at SS, hold +8.2 ps at FF, static drop 0.38%, registers'
 mean clock arrival 299.3 ps at SS (236.8 ps TT, 201.0 ps FF), clock skew
 64.3 ps, port skew 36.3 ps, clock slew 38.9 ps, power 36.7 mW, cell area
-4,024.6 um2; the frozen check (pins, pin order, outline against lane-21's
+4,024.6 um2; the frozen check (logic, ports, pins, pin order and outline against lane-21's
 final database) passes. ``runs/signoff.csv`` holds these under
 ``rrx_lane-eco``.
+
+Top, run top-22
+---------------
+
+The top's floorplan follows the lane: eight lanes of 111.996 x 181.71 um
+with 5 um channels, the 30 um strip and the north rows give a core of
+931.014 x 213.570 um and a die of 932.094 x 214.65 um (200,079 um2; goal
+207,000 um2 at most). Stage figures (setup at SS, hold at FF)::
+
+   placed          setup +2.2 ps, TNS 0.0, cell area 1,726.3 um2
+   clock tree      setup +2.2 ps, hold +8.5 ps, 1,884.3 um2; core_clk
+                   flops 609.3 to 642.3 ps, ctrl_clk flops 620.0 to
+                   620.6 ps (placement estimates)
+   global route    setup -35.0 ps, TNS -175.9 ps, hold +8.9 ps, no
+                   overflow, 2,057.9 um2
+   detailed route  0 markers after 6 iterations; on the routed SPEF setup
+                   -66.5 ps, TNS -1,191.8 ps, hold -44.5 ps
+
+Routed repair
+~~~~~~~~~~~~~
+
+The first round's repairs (56 slew nets with a buffer each, 28 setup
+buffers, 245 cells resized, 66 pin swaps, one hold buffer) change about 360
+cells in the strip's middle, where the issue queue, the swizzle checker and
+the scheduler stand, and clear the wires of about 900 nets. Its incremental
+route stopped once on DRT-1231 (``u_scheduler.table_reg[5]``'s SE pin, whose
+net kept its wires; the stage cleared them and routed again) and then left
+markers that its last iterations did not change:
+
+=========== ================================================= =========
+try         round 1                                           markers
+=========== ================================================= =========
+1           also 98 repeaters from the length repair on the   288
+            49 nets that the slew repair had rebuffered, and
+            18 hold cells on hold paths
+2           the length repair limited to nets that the slew   244
+            repair left unchanged (none), hold cells on hold
+            paths from round 2 on
+=========== ================================================= =========
+
+The markers lie in the strip's middle (x 420 to 520 um, y 0 to 30 um): M2
+and M3 shorts and end-of-line spacing between signal nets of the queue's
+and the scheduler's logic (233 nets on try 2), and 43 of try 1's against
+the supply wires on M3, M4 and M6; the same count stood through the last
+five iterations. Run top-21 had routed its first round, with 471 cells changed,
+without a marker on the same flow. Try 3 clears the wires of every net that
+a marker names and routes again, up to twice, before the round stops on
+what is left (FLW-0099, ``flow/rrx_top/eco.tcl``).
