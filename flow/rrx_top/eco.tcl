@@ -177,3 +177,47 @@ proc fix_hold_on_paths {floor room prefix} {
   utl::info FLW 98 "$inserted hold cells on hold paths under [format %.1f $floor] ps; [dict size $left] endpoints with no pin of $room ps setup room: [dict keys $left]"
   return $inserted
 }
+
+# ROUTE AGAIN ON WHAT THE ROUTER LEFT
+# The routed repair's incremental route can leave markers that its later
+# iterations do not touch: run top-22's first try ended round 1 with 288
+# markers in the strip's middle (M2 and M3 shorts and spacing between
+# rerouted nets and nets whose wires were kept), the same 288 through its
+# last five iterations. Where the route leaves markers, the wires of every
+# net that a marker names are cleared and the router runs again, up to
+# twice; the round stops on the markers that are left (FLW-0051).
+set eco_route_retries 2
+if {[info procs eco_route_pass] eq ""} {
+  rename eco_route eco_route_pass
+}
+proc eco_route {report cleared} {
+  global eco_route_retries
+  for {set retry 0} {1} {incr retry} {
+    if {![catch {eco_route_pass $report $cleared} message]} {
+      return
+    }
+    if {$message ne "FLW-0051" || $retry >= $eco_route_retries} {
+      error $message
+    }
+    set file [open $report]
+    set names {}
+    foreach {whole names_line} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+      foreach source $names_line {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+    close $file
+    set block [ord::get_db_block]
+    set count 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared $net
+      incr count
+    }
+    utl::warn FLW 99 "the route left markers on [dict size $names] nets; wires of $count of them are cleared and the router runs again"
+  }
+}
