@@ -184,9 +184,10 @@ proc fix_hold_on_paths {floor room prefix} {
 # markers in the strip's middle (M2 and M3 shorts and spacing between
 # rerouted nets and nets whose wires were kept), the same 288 through its
 # last five iterations. Where the route leaves markers, the wires of every
-# net that a marker names are cleared and the router runs again, up to
-# twice; the round stops on the markers that are left (FLW-0051).
-set eco_route_retries 2
+# net that a marker names are cleared and the router runs again, once; the
+# round stops on the markers that are left (FLW-0051). On top-22's third
+# try the second route gave the same 244 markers.
+set eco_route_retries 1
 if {[info procs eco_route_pass] eq ""} {
   rename eco_route eco_route_pass
 }
@@ -219,5 +220,35 @@ proc eco_route {report cleared} {
       incr count
     }
     utl::warn FLW 99 "the route left markers on [dict size $names] nets; wires of $count of them are cleared and the router runs again"
+  }
+}
+
+# ROOM BESIDE CHANGED CELLS
+# Top-22's first round left 244 markers in the strip's middle that neither
+# the router's later iterations nor a second route of every net that they
+# name changed (third try): M2 and M3 shorts and end-of-line spacing
+# between the pins' nets of neighbouring cells, where the round had resized
+# 245 cells and legalised them among locked ones. The legaliser therefore
+# keeps a free site on either side of each cell that the round added or
+# changed, so that no changed cell abuts another cell in a new pairing.
+if {[info procs eco_legalise_plain] eq ""} {
+  rename eco_legalise eco_legalise_plain
+}
+proc eco_legalise {snapshot} {
+  lassign $snapshot net_pins places
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 3] eq [[$inst getMaster] getName]} continue
+    lappend changed $inst
+  }
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+  }
+  utl::info FLW 100 "[llength $changed] added or changed cells legalised with a free site on either side"
+  eco_legalise_plain $snapshot
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 0 0
   }
 }
