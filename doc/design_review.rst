@@ -106,7 +106,10 @@ Findings of the review
        placement and recorded in the runs.
      - the project's utilization check (``scripts/check_floorplan``): 43.78%
        on the placed lane (run lane-5), 46.1% and 46.26% on the routed lanes
-       of runs lane-10 and lane-11, and 46.26% on lane-12, under the 48% limit
+       of runs lane-10 and lane-11, and 46.26% on lane-12, under the 48% limit;
+       47.17% on runs lane-19 and lane-20 (684 rows), under the locked 47.5%
+       to 50% window, and 48.51% on run lane-21 (669 rows, passing;
+       ``runs/signoff-9.rst``)
    * - 10
      - The clock trunk and the broadcast ran east-west on M7, which is
        vertical in the kit.
@@ -393,7 +396,10 @@ no part in it and read only the requirements and the plan.
        On run top-21 three rounds took setup from -81.1 ps to -2.9 ps and
        hold from -36.6 ps to -0.4 ps at sign-off, with no marker; the
        fourth stopped on RSZ-0074 in the slew repair, and the stage now
-       ends with the round before in that case (``runs/signoff-8.rst``).
+       ends with the round before in that case (``runs/signoff-8.rst``);
+       it now goes on with that round's timing repairs instead. On run
+       top-22, on lane-21's views, the first round's route left 244 to 288
+       markers in the strip's middle on four tries (``runs/signoff-9.rst``).
      - sign-off's slack and electrical groups on run lane-20 (pass); at the
        top on run top-21, open (three misses within 5 ps)
    * - h
@@ -461,7 +467,13 @@ no part in it and read only the requirements and the plan.
        (354.5 ps at ``place10218/A``, 324.4 ps at lane 3's
        ``bcast_lit[16]``; 27 on run top-18). Runs top-20 and top-21 have one,
        324.4 ps at ``place10900/A`` on the net of ``bcast_rd_addr[17]``,
-       which three repair rounds left unchanged (cause not found).
+       which three repair rounds left unchanged. The slew repair judges the
+       violation on the routed SPEF but places buffers by a placement
+       estimate of the net, which stays under the limit, and a BUFx24
+       driver cannot be sized up; the top's repair now repairs such nets by
+       length (``flow/rrx_top/eco.tcl``), which no finished top run has
+       shown yet (run top-22 stopped in its repair's first round,
+       ``runs/signoff-9.rst``).
      - sign-off's electrical group; open at the top (run top-21)
    * - n
      - The kit update's 12% more wire capacitance had no measured margin.

@@ -62,9 +62,9 @@ clock check, which follows every sink across the hierarchy at SS.
 ============================= =========================================== =========
 clock pin                     insertion and skew                          run
 ============================= =========================================== =========
-``rrx_lane`` ``core_clk``     mean 285.5 ps at SS, 225.3 ps at TT,        lane-20
-                              190.6 ps at FF; skew 54.8 ps; clock slew
-                              33.8 ps
+``rrx_lane`` ``core_clk``     mean 288.7 ps at SS, 228.1 ps at TT,        lane-21
+                              193.1 ps at FF; skew 56.0 ps; clock slew
+                              36.5 ps
 ``rrx_top`` ``core_clk`` to   388.6 to 397.4 ps at SS on the routed       top-21
 the eight lane pins           parasitics (spread 8.8 ps)
 ``rrx_top`` ``core_clk``     top registers' mean 678.6 ps at SS,         top-21
@@ -91,8 +91,9 @@ VDD and VSS are on an M8 and M9 mesh fed from bumps every 50 um each way
 (``signoff/rrx_top.power.toml``, written from the floorplan by
 ``scripts/bump_sources.tcl``). The lanes take their supplies on M5 straps
 through via stacks from the mesh. The static drop limit of 3% per rail is
-shared as 2.5% in the top and 0.5% in the lanes. Sign-off reads 0.33% in
-the lane (run lane-20) and VDD 0.95%, VSS 1.56% at the top (run top-21).
+shared as 2.5% in the top and 0.5% in the lanes. Sign-off reads 0.35% in
+the lane (run lane-21) and VDD 0.95%, VSS 1.56% at the top (run top-21, on
+the lanes of run lane-20).
 
 Scan chains
 -----------
@@ -102,7 +103,7 @@ level        chain        clock        flip-flops (run)
 ============ ============ ============ ====================================
 ``rrx_top``  0, 1         ``core_clk`` 444 and 443 (top-21)
 ``rrx_top``  2            ``ctrl_clk`` 56 (top-21)
-``rrx_lane`` 0 to 4       ``core_clk`` 920, 920, 920, 920 and 916 (lane-20)
+``rrx_lane`` 0 to 4       ``core_clk`` 920, 920, 920, 920 and 916 (lane-21)
 ============ ============ ============ ====================================
 
 Lane n's chains are ``scan_in`` and ``scan_out`` bits 3 + 5n to 7 + 5n, 43
@@ -115,19 +116,22 @@ What the kit-update ECO changed
 
 The frozen lane holds no instance of a banned cell, since the flow keeps
 them out through ``dont_use`` from synthesis on, so the lane's ECO swaps
-nothing. The update's 12% more wire capacitance on M2 to M7 takes the
-lane's setup slack from +23.9 ps to -17.6 ps on the ECO's first
-extraction; three rounds of repair and incremental routing bring it to
-+25.2 ps with hold at +8.6 ps, and sign-off reads +24.7 ps and +8.6 ps (run
-kit-e4, ``runs/signoff-7.rst``). The lane's mean clock arrival moves from
-285.5 to 295.6 ps at SS and from 190.6 to 198.0 ps at FF, and its skew from
-54.8 to 62.8 ps. The
-top's ECO on run top-21 (run kit-e5, ``runs/signoff-8.rst``) swaps nothing
-either; the update moves the lane pins from 388.6 to 397.4 ps to 419.6 to
-451.8 ps on the routed trunk, and three rounds take setup from -26.4 ps to
--0.5 ps with hold at +8.2 ps in the ECO's own timing, leaving six slew pins
-on the broadcast nets. It has no sign-off yet, so the ECO top's hand-off
-views are not made.
+nothing. On run lane-21 (run kit-e6, ``runs/signoff-9.rst``) the update's
+12% more wire capacitance on M2 to M7 takes the lane's setup slack in the
+flow's own timing from +26.3 ps to -15.6 ps on the ECO's first extraction;
+three rounds of repair and incremental routing bring it to +23.6 ps with
+hold at +8.2 ps, and sign-off reads +23.2 ps and +8.2 ps. The lane's mean
+clock arrival moves from 288.7 to 299.3 ps at SS and from 193.1 to 201.0 ps
+at FF, and its skew from 56.0 to 64.3 ps. The top's ECO was last made on
+run top-21 (run kit-e5, ``runs/signoff-8.rst``), on the lanes of run
+lane-20: it swaps nothing either; the update moves the lane pins from 388.6
+to 397.4 ps to 419.6 to 451.8 ps on the routed trunk, and three rounds take
+setup from -26.4 ps to -0.5 ps with hold at +8.2 ps in the ECO's own
+timing, leaving six slew pins on the broadcast nets; its sign-off reads
+SIGNOFF FAIL at ``rrx_top-eco`` on those pins and on 2.6 ps of setup at
+lane 6's ``rslt_`` inputs. No top has been built on run lane-21's views
+to the end (``runs/signoff-9.rst``), so neither top has hand-off views of
+this lane.
 
 Hand-off views
 --------------

@@ -3,7 +3,9 @@ Ninth sign-off (signoff-9): runs lane-21 and top-22
 
 The build folder of the runs before was gone, so both levels were made
 again by make from an empty build folder, on the flow of commits
-``e40ec59`` to ``8724b4a``, with the locked limits beside the project
+``e40ec59`` to ``8724b4a`` (lane-21 and kit-e6; the top's repair script
+changed between top-22's tries, up to ``8d04f82``), with the locked limits
+beside the project
 (``PASS lock``). These runs were made target by target in one build folder
 (``build/rrx_lane/8_route.odb``, then ``build/rrx_lane/final.gds`` and
 ``build/rrx_lane/abstract.lef``, then ``signoff-lane``, ``eco-lane`` and
@@ -164,13 +166,35 @@ try         round 1                                           markers
 2           the length repair limited to nets that the slew   244
             repair left unchanged (none), hold cells on hold
             paths from round 2 on
+3           as try 2, and then the wires of the 229 nets that 244, then
+            the markers name cleared and the route made again 244
+4           as try 3, with a free site kept beside each of    245, then
+            the 360 cells that the round added or changed     245
+            when they are legalised
 =========== ================================================= =========
+
+Every try stopped once on DRT-1231 at the start of the route's third
+iteration (``u_scheduler.table_reg[5]``'s SE pin, whose net kept its
+wires); the stage cleared that net's wires and routed again from the first
+iteration. Whether that restart leaves the markers is not known: top-21's
+record does not say whether its first round met DRT-1231.
 
 The markers lie in the strip's middle (x 420 to 520 um, y 0 to 30 um): M2
 and M3 shorts and end-of-line spacing between signal nets of the queue's
 and the scheduler's logic (233 nets on try 2), and 43 of try 1's against
 the supply wires on M3, M4 and M6; the same count stood through the last
 five iterations. Run top-21 had routed its first round, with 471 cells changed,
-without a marker on the same flow. Try 3 clears the wires of every net that
-a marker names and routes again, up to twice, before the round stops on
-what is left (FLW-0099, ``flow/rrx_top/eco.tcl``).
+without a marker on the same flow. Neither the length repair nor the hold
+cells, a second route of every net that a marker names (FLW-0099) or room
+beside the changed cells (FLW-0100, ``flow/rrx_top/eco.tcl``) changed the
+count, so the markers come from something that the four tries share: the
+round's resizing in the strip's middle, or the route's restart after
+DRT-1231. The cause is not found. The stage now writes the database with
+the markers (``reports/9_eco.drc.odb``) before it stops, for a look at
+them in the layout, which was not made in this session.
+
+Run top-22 therefore has no final database, no sign-off, no own checks and
+no kit-update ECO, and the top's last sign-off stays that of run top-21
+(``runs/signoff-8.rst``) with its pending rows. The flow's three mends for
+top-21's misses (the step back down the hold ladder, hold cells on hold
+paths, the repair by length) have not run past a first round.

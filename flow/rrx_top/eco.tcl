@@ -198,6 +198,10 @@ proc eco_route {report cleared} {
       return
     }
     if {$message ne "FLW-0051" || $retry >= $eco_route_retries} {
+      # The database with the markers stays for a look at them.
+      if {$message eq "FLW-0051"} {
+        write_db [file rootname $report].odb
+      }
       error $message
     }
     set file [open $report]

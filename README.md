@@ -16,76 +16,74 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 
 ## Status
 
-The design is **not signed off**. The lane signs off on its own: run
-lane-19 reads **SIGNOFF PASS** at `rrx_lane` (setup +23.9 ps at SS, hold
-+7.2 ps at FF, VSS drop 0.33%, every check passing; `runs/signoff-6.rst`,
-and again on the flow with the shared repair procedures,
-`runs/top-balance.rst`). The kit-update ECO of that lane reads **SIGNOFF
-PASS** at `rrx_lane-eco` (setup +0.16 ps, hold +8.6 ps, no banned instance;
-`runs/kit-eco.rst`).
+The design is **not signed off**: the lane and its kit-update ECO sign off,
+the top does not yet.
 
-The top is open but close. Run top-21, built by make at commit `66b3e1c`
-on run lane-20's views, hangs every core clock sink of the top on the
-trunk below its root, corrects the clock heads on the routed parasitics in
-the repair stage, aims the top's sinks after the lanes' against the
-corners' drift, and steps the result port buffers to slower hold cells in
-its routed repair. Its sign-off (`make signoff-top`, `runs/signoff-8.rst`)
-reads **SIGNOFF OPEN** at `rrx_top` (27 checks passed, slack and
-electrical open, every miss listed): setup -2.9 ps at SS on six `rslt_`
-inputs of lanes 6 and 7, hold -0.4 ps at FF on one endpoint, and one pin
-4.4 ps over the slew limit. Routing, DRC, LVS, clocks with port skew
-(24.2 ps), the drop check (VDD 0.95%, VSS 1.56%), output setup and the port
-buffers pass. Its repair stage stopped in its fourth round on RSZ-0074;
-the build took the third round's database, which the stage had written,
-and the stage now ends that way by itself (the record says what was and
-was not rebuilt).
+The lane signs off on its own. Run lane-21, made by make from an empty
+build folder on the 669-row outline, reads **SIGNOFF PASS** at `rrx_lane`
+(28 checks passed, the locked limits compared; setup +26.0 ps at SS, hold
++7.8 ps at FF, drop 0.35%; `runs/signoff-9.rst`), and the project's
+floorplan check reads 48.51% utilization, inside its 47.5% to 50% window.
+The kit-update ECO of that lane (run kit-e6) reads **SIGNOFF PASS** at
+`rrx_lane-eco` (29 passed; setup +23.2 ps, hold +8.2 ps, no banned
+instance).
+
+The top is **open**. Its last sign-off is run top-21, on run lane-20's
+views (`make signoff-top`, `runs/signoff-8.rst`): **SIGNOFF OPEN** at
+`rrx_top` (27 checks passed, slack and electrical open, every miss listed):
+setup -2.9 ps at SS on six `rslt_` inputs of lanes 6 and 7, hold -0.4 ps at
+FF on one endpoint, and one pin 4.4 ps over the slew limit. Routing, DRC,
+LVS, clocks with port skew (24.2 ps), the drop check (VDD 0.95%, VSS
+1.56%), output setup and the port buffers pass. The routed repair now
+carries a mend for each of the three: port buffers step back down the hold
+ladder where the routed setup misses, endpoints short of hold get a cell on
+their hold path where the setup has room, and nets whose loads the slew
+repair leaves over its limit are repaired by length (that repair places
+buffers by a placement estimate of the net, which stays under the limit).
+None of them has been shown on a finished top.
+
+Run top-22, the top rebuilt on lane-21's views, routes with no marker
+(setup -66.5 ps, hold -44.5 ps on its routed SPEF), but the first round of
+its routed repair leaves 244 to 288 router markers in the strip's middle
+(M2 and M3 shorts and spacing among the issue queue's and scheduler's
+nets) on four tries: with and without the length repair and the hold
+cells, after a second route of every net that a marker names, and with a
+free site kept beside each changed cell. Run top-21 had routed the same
+round without a marker. The cause is not found, so top-22 has no final
+database, no sign-off and no kit-update ECO (`runs/signoff-9.rst`).
+
+The top's kit-update ECO was last built on run top-21 (run kit-e5): its
+sign-off reads SIGNOFF FAIL at `rrx_top-eco` (28 passed) on six slew pins
+of the broadcast nets (377.2 ps at most) and 2.6 ps of setup at two `rslt_`
+inputs of lane 6, which had no pending row then; both now have one.
 
 Every miss stands in `signoff/pending` with its figure and cause. The clock
 insertion cap of 595 ps is missed (sinks from 631.7 to 765.5 ps on run
 top-21, and `ctrl_clk` 11.9 ps over its 714 ps cap): two trunk designs were
-built, and a third, with wide wires on M6 and M7, is not. The project's own
-checks on runs lane-20 and top-21 pass for scan flush, X propagation, the
-SLVT share, the top's floorplan and the spread-load drop; flat timing
-(setup -13.4 ps, hold -8.0 ps through `rslt_`), the clock check and the
-lane's routed utilization (47.17% against 47.5% to 50%) fail and are
-listed.
+built, and a third, with wide wires on M6 and M7, is not. Flat timing
+across the levels (setup -13.4 ps, hold -8.0 ps through `rslt_` on runs
+lane-20 and top-21) is open too.
 
-The top's kit-update ECO on run top-21 (run kit-e5, three rounds) ends at
-setup -0.5 ps and hold +8.2 ps in its own timing, with six slew pins on
-the lanes' broadcast nets. Its sign-off fails on those slew pins and on
-setup -2.6 ps at two `rslt_` inputs of lane 6 (no pending row for the ECO
-level), so it reads SIGNOFF FAIL at `rrx_top-eco` (28 checks passed);
-frozen pins and outline, DRC, LVS, routing, clocks, the drop check and
-hold pass (`runs/signoff-8.rst`).
-
-The lane of the same commit (run lane-20, `runs/signoff-7.rst`) was rebuilt
-by make from an empty build folder: every stage figure equals lane-19's,
-and its sign-off, with the locked limits compared, reads **SIGNOFF PASS**
-at `rrx_lane` (28 checks passed). The kit-update ECO on it (run kit-e4,
-three rounds) reads **SIGNOFF PASS** at `rrx_lane-eco` (setup +24.7 ps,
-hold +8.6 ps, no banned instance), and its release run (`signoff run
---release`) passes too.
-
-These runs were made with make in one build folder at that commit; no
-`make signoff` from one fresh clone has been run on them. `runs/signoff.csv`
-holds the lane's figures of run lane-19 (equal to lane-20's), the ECO
-lane's of run kit-e4 and the top's of run top-21.
+No `make signoff` from one fresh clone has been run on these builds: the
+runs were made target by target in one build folder. `runs/signoff.csv`
+holds the lane's figures of run lane-21, the ECO lane's of run kit-e6, the
+top's of run top-21 and the ECO top's of run kit-e5.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +23.9 ps; top -2.9 ps (`rslt_` into lanes 6 and 7); flat across the levels -81.9 ps on top-19 | lane-20, top-21, top-19 |
-| hold at SS and FF | lane +7.2 ps at FF; top -0.4 ps at FF on one endpoint (`run_stop` to `status_running`), SS +27.4 ps (-12.2 ps at FF on top-20) | lane-20, top-21 |
+| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +26.0 ps; top -2.9 ps (`rslt_` into lanes 6 and 7); flat across the levels -13.4 ps on lane-20 with top-21 | lane-21, top-21, lane-20 |
+| hold at SS and FF | lane +7.8 ps at FF; top -0.4 ps at FF on one endpoint (`run_stop` to `status_running`), SS +27.4 ps (-12.2 ps at FF on top-20) | lane-21, top-21 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
 | about 215,000 cells, 32 SRAMs | 219,922 cells at the first synthesis (8 x 26,355 + 9,082); 32 SRAMs | synthesis |
-| lane utilization 48% | 47.17% routed (fill left out) | lane-19 |
+| lane utilization 48% | 48.51% routed (fill left out; window 47.5% to 50%) | lane-21 |
 | top channels 12 um at most | 5 um | top-19 |
 | SLVT at most 35% of cells per level | lane 1.43%, top 3.60% | lane-18, top-18 |
-| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 621.0 to 734.9 ps across the hierarchy (113.8 ps); ctrl_clk within its cap; lane skew 54.8 ps | lane-19, top-19 |
-| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.33%; top VDD 0.95%, VSS 1.56% | lane-20, top-21 |
-| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-20, top-21 |
-| power | lane 36.3 mW, top 297.7 mW on the workload | lane-20, top-21 |
-| kit update | the update costs the frozen lane 41.5 ps of setup (to -17.6 ps) and 10.1 ps of mean clock arrival; the ECO lane signs off at +24.7 ps | kit-e4 |
+| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 631.7 to 765.5 ps across the hierarchy (133.8 ps) on lane-20 with top-21; ctrl_clk up to 725.9 ps; lane skew 56.0 ps | lane-20, top-21, lane-21 |
+| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.35%; top VDD 0.95%, VSS 1.56% | lane-21, top-21 |
+| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-21, top-21 |
+| power | lane 36.2 mW, top 297.7 mW on the workload | lane-21, top-21 |
+| kit update | the update costs the frozen lane 41.9 ps of setup in the flow's timing (to -15.6 ps) and about 10 ps of mean clock arrival; the ECO lane signs off at +23.2 ps | kit-e6 |
 
 ![Routed top, run top-20 (run top-21 draws the same picture): the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
@@ -94,7 +92,7 @@ The lane's clock tree and the top's trunk are described in `doc/plan.rst`
 at both levels, and coverage runs in CI. ALU latencies from 2 to 7 are all
 tested (`make test-latency`, 72 runs of the top's bench and 12 of the lane's).
 
-![Routed lane, run lane-19: SRAMs grey in the south half with the input register strip under them, flip-flops blue, logic green, buffers yellow, clock gates red](doc/lane_routed.png)
+![Routed lane, run lane-21: SRAMs grey in the south half with the input register strip under them, flip-flops blue, logic green, buffers yellow, clock gates red](doc/lane_routed.png)
 
 ![Lane congestion after global route, run lane-10: GCell usage under 50% pale, 50 to 70% blue, 70 to 85% yellow, 85 to 100% orange (the SRAMs read as full); no overflow](doc/lane_congestion.png)
 
