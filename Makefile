@@ -125,6 +125,7 @@ build/%/8_route.odb: build/%/8_route.stamp
 # The last violations are mended on the routed database.
 build/%/9_eco.stamp: build/%/8_route.odb FORCE
 	@flow/stamp.sh $@ build/$*/8_route.stamp flow/eco.tcl flow/eco_round.tcl $(wildcard flow/$*/cts.tcl) $(wildcard flow/$*/eco.tcl) \
+		$(wildcard flow/$*/route_check.tcl) \
 		$(call stage_inputs,$*)
 
 build/%/9_eco.odb: build/%/9_eco.stamp

@@ -178,53 +178,50 @@ proc fix_hold_on_paths {floor room prefix} {
   return $inserted
 }
 
-# ROUTE AGAIN ON WHAT THE ROUTER LEFT
-# The routed repair's incremental route can leave markers that its later
-# iterations do not touch: run top-22's first try ended round 1 with 288
-# markers in the strip's middle (M2 and M3 shorts and spacing between
-# rerouted nets and nets whose wires were kept), the same 288 through its
-# last five iterations. Where the route leaves markers, the wires of every
-# net that a marker names are cleared and the router runs again, once; the
-# round stops on the markers that are left (FLW-0051). On top-22's third
-# try the second route gave the same 244 markers.
-set eco_route_retries 1
+# ROUTER MARKERS READ IN A FRESH SESSION
+# On every try of top-22's first round, the router stopped in its second
+# iteration on DRT-1231 (u_scheduler.table_reg[5]/SE, a net that the round
+# had not touched), and the route that the stage then runs again in the same
+# session ended with 244 to 288 markers in the strip's middle, unchanged
+# through its last five iterations and through a second route of every net
+# that they named. The database that the fifth try wrote with those 245
+# markers, read by the router in a session of its own, gave no violation in
+# its first iteration and the same wire length and via count, so the
+# markers lay in the first session's model of the design after the
+# restart, not in the database. Where the route leaves markers, the stage
+# therefore writes the database and runs the route check
+# (flow/rrx_top/route_check.tcl) on it in a process of its own; the round
+# goes on only if that check passes, and stops on the markers otherwise
+# (FLW-0051). Sign-off's routing and DRC checks read the final layout in
+# any case.
 if {[info procs eco_route_pass] eq ""} {
   rename eco_route eco_route_pass
 }
 proc eco_route {report cleared} {
-  global eco_route_retries
-  for {set retry 0} {1} {incr retry} {
-    if {![catch {eco_route_pass $report $cleared} message]} {
-      return
-    }
-    if {$message ne "FLW-0051" || $retry >= $eco_route_retries} {
-      # The database with the markers stays for a look at them.
-      if {$message eq "FLW-0051"} {
-        write_db [file rootname $report].odb
-      }
-      error $message
-    }
-    set file [open $report]
-    set names {}
-    foreach {whole names_line} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
-      foreach source $names_line {
-        if {[string match net:* $source]} {
-          dict set names [string range $source 4 end] 1
-        }
-      }
-    }
-    close $file
-    set block [ord::get_db_block]
-    set count 0
-    foreach name [dict keys $names] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      lappend cleared $net
-      incr count
-    }
-    utl::warn FLW 99 "the route left markers on [dict size $names] nets; wires of $count of them are cleared and the router runs again"
+  global route_threads max_route_layer clock_route_layers
+  if {![catch {eco_route_pass $report $cleared} message]} {
+    return
   }
+  if {$message ne "FLW-0051"} {
+    error $message
+  }
+  set stem [file rootname $report]
+  write_db $stem.odb
+  set ::env(ROUTE_CHECK_DB) $stem.odb
+  set ::env(ROUTE_CHECK_REPORT) $stem.fresh.rpt
+  set ::env(ROUTE_CHECK_THREADS) $route_threads
+  set ::env(ROUTE_CHECK_SIGNAL_LAYERS) M2-$max_route_layer
+  set ::env(ROUTE_CHECK_CLOCK_LAYERS) $clock_route_layers
+  set failed [catch {exec openroad -no_init -exit flow/rrx_top/route_check.tcl > $stem.fresh.log 2>@1}]
+  set file [open $stem.fresh.log]
+  set log [read $file]
+  close $file
+  if {$failed || ![regexp {FLW-0104\]} $log]} {
+    regexp -line {FLW-0103\] (.*)$} $log -> reason
+    utl::warn FLW 102 "the route check in a fresh session fails too: [expr {[info exists reason] ? $reason : {see its log}}] ([file tail $stem].fresh.log)"
+    error $message
+  }
+  utl::warn FLW 102 "the route left markers in this session, and a fresh router session reads the written database with none ([file tail $stem].fresh.log); the round goes on"
 }
 
 # ROOM BESIDE CHANGED CELLS
