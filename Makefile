@@ -14,7 +14,7 @@ run = start=$$(date +%s); BLOCK=$* $(1) > build/$*/$(2).log 2>&1 || { tail -40 b
 	echo "$* $(2): $$(( $$(date +%s) - start )) s"
 
 .PHONY: synth-lane place-lane synth-top place-top ci-lane-place check-lane-floorplan \
-	check-top-floorplan test-floorplan-check test-flow-checks test-eco-markers abstract-lane clean-lane clean-top FORCE \
+	check-top-floorplan test-floorplan-check test-flow-checks test-eco-markers test-route-check abstract-lane clean-lane clean-top FORCE \
 	cts-lane route-lane final-lane cts-top route-top final-top
 .SECONDARY:
 
@@ -57,6 +57,21 @@ test-eco-markers: build/rrx_lane/8_route.odb
 	! BLOCK=rrx_lane FLOW_TRIAL=tests/cases/eco_markers.tcl FLOW_BUILD=build/rrx_lane/eco_markers \
 		$(OPENROAD) flow/eco.tcl > build/rrx_lane/eco_markers.log 2>&1
 	grep "ERROR FLW-0051" build/rrx_lane/eco_markers.log
+
+# The top's route check (flow/rrx_top/route_check.tcl) must fail on a
+# routed lane spoiled by tests/cases/route_check_spoil.tcl: one net without
+# its wires, and one cell moved onto other nets' wires.
+ROUTE_CHECK_ENV = ROUTE_CHECK_THREADS=4 ROUTE_CHECK_SIGNAL_LAYERS=M2-M5 ROUTE_CHECK_CLOCK_LAYERS=M4-M5
+test-route-check: build/rrx_lane/8_route.odb
+	mkdir -p build/rrx_lane/route_check
+	for spoil in bare moved; do \
+		ROUTE_IN=$< SPOIL=$$spoil ROUTE_CHECK_DB=build/rrx_lane/route_check/$$spoil.odb \
+			$(OPENROAD) tests/cases/route_check_spoil.tcl > build/rrx_lane/route_check/$$spoil.spoil.log 2>&1 || exit 1; \
+		! $(ROUTE_CHECK_ENV) ROUTE_CHECK_DB=build/rrx_lane/route_check/$$spoil.odb \
+			ROUTE_CHECK_REPORT=build/rrx_lane/route_check/$$spoil.rpt \
+			$(OPENROAD) flow/rrx_top/route_check.tcl > build/rrx_lane/route_check/$$spoil.log 2>&1 || exit 1; \
+		grep -H "ERROR FLW-0103" build/rrx_lane/route_check/$$spoil.log || exit 1; \
+	done
 
 # TOP
 synth-top: build/rrx_top/1_synth.v
