@@ -400,8 +400,17 @@ no part in it and read only the requirements and the plan.
        it now goes on with that round's timing repairs instead. On run
        top-22, on lane-21's views, the first round's route left 244 to 288
        markers in the strip's middle on four tries (``runs/signoff-9.rst``).
-     - sign-off's slack and electrical groups on run lane-20 (pass); at the
-       top on run top-21, open (three misses within 5 ps)
+       Those markers lay in the session's router model after a restart on
+       DRT-1231, not in the database: a fresh router session reads the
+       written database with no violation. Where the route leaves markers,
+       the top's stage now runs that route check in a process of its own
+       and goes on only if it passes (``make test-route-check`` shows it
+       failing on two spoiled databases). Run top-22 then repaired in three
+       rounds, from -66.5 ps to +11.7 ps of setup and from -44.5 ps to
+       +5.8 ps of hold, and sign-off's slack and electrical groups pass at
+       the top (``runs/signoff-10.rst``).
+     - sign-off's slack and electrical groups on runs lane-21 and top-22
+       (pass)
    * - h
      - The lane's port budgets assumed that its registers sit at the top's
        mean clock arrival; lane 7's registers came up to 115 ps later, so
@@ -414,7 +423,8 @@ no part in it and read only the requirements and the plan.
        the ``rslt_`` inputs misses by 25.6 ps at FF (80.7 ps on run top-18)
        through the corners' drift of item r. On run top-21 hold at the
        ``rslt_`` inputs passes at FF and setup misses by 2.9 ps at six of
-       them (``runs/signoff-8.rst``).
+       them (``runs/signoff-8.rst``); on run top-22 both pass at sign-off,
+       and flat timing misses hold by 1.7 ps there (``runs/signoff-10.rst``).
      - flat timing at SS and FF and sign-off's slack group at the top;
        open
    * - i
@@ -436,8 +446,8 @@ no part in it and read only the requirements and the plan.
        gates out of the top's synthesis and puts the top's sinks 45 ps after
        the lanes'; a register stage would be an RTL change. On runs top-20
        and top-21 the path is met at sign-off.
-     - sign-off's slack group at the top on run top-21: the error stop is
-       not among the misses
+     - sign-off's slack group at the top on runs top-21 and top-22: the
+       error stop is not among the misses (top-22's slack group passes)
    * - k
      - Lane 7's chain ends reached ``scan_out`` with -50.1 ps of output
        setup, lane 7's clock being the latest.
@@ -457,8 +467,8 @@ no part in it and read only the requirements and the plan.
      - A band of M6 stripes across each lane's strap middles, M7 and M8
        stacked over it, M8 pairs at 10 um over the lanes and three M9 straps
        under each bump (``runs/top-ir.rst``). On run top-16's layout the
-       sign-off check read 1.14% and 1.46%.
-     - sign-off's ir check at the top on run top-18
+       sign-off check read 1.14% and 1.46%; on run top-22, 1.35%.
+     - sign-off's ir check at the top on runs top-18 and top-22
    * - m
      - 46 lane pins and 19 top pins exceeded the 320 ps slew limit.
      - minor
@@ -471,10 +481,10 @@ no part in it and read only the requirements and the plan.
        violation on the routed SPEF but places buffers by a placement
        estimate of the net, which stays under the limit, and a BUFx24
        driver cannot be sized up; the top's repair now repairs such nets by
-       length (``flow/rrx_top/eco.tcl``), which no finished top run has
-       shown yet (run top-22 stopped in its repair's first round,
-       ``runs/signoff-9.rst``).
-     - sign-off's electrical group; open at the top (run top-21)
+       length (``flow/rrx_top/eco.tcl``). On run top-22 the slew repair's
+       56 buffers of round 1 left no pin over the limit, and the repair by
+       length found nothing to do (``runs/signoff-10.rst``).
+     - sign-off's electrical group at the top on run top-22 (pass)
    * - n
      - The kit update's 12% more wire capacitance had no measured margin.
      - serious
@@ -531,5 +541,10 @@ no part in it and read only the requirements and the plan.
        database; ``runs/signoff-7.rst``). On run top-21 hold at the
        ``rslt_`` inputs passes at FF at sign-off; the steps cost the setup
        side 2.9 ps at six result ports of lanes 6 and 7, and one other
-       endpoint misses hold by 0.4 ps (``runs/signoff-8.rst``).
-     - ``make flat-timing`` at FF and sign-off's hold at FF; open
+       endpoint misses hold by 0.4 ps (``runs/signoff-8.rst``). On run
+       top-22, on lane-21's views, sign-off reads hold +5.8 ps at FF and
+       setup +11.7 ps, and flat timing passes setup (+0.6 ps) but reads
+       hold -1.7 ps at FF at lane 1's result buffer through ``rslt_``,
+       about 7 ps worse than the views (``runs/signoff-10.rst``).
+     - ``make flat-timing`` at FF (open, -1.7 ps) and sign-off's hold at
+       FF (pass on run top-22)

@@ -65,19 +65,20 @@ clock pin                     insertion and skew                          run
 ``rrx_lane`` ``core_clk``     mean 288.7 ps at SS, 228.1 ps at TT,        lane-21
                               193.1 ps at FF; skew 56.0 ps; clock slew
                               36.5 ps
-``rrx_top`` ``core_clk`` to   388.6 to 397.4 ps at SS on the routed       top-21
-the eight lane pins           parasitics (spread 8.8 ps)
-``rrx_top`` ``core_clk``     top registers' mean 678.6 ps at SS,         top-21
-                              558.7 ps at TT, 492.3 ps at FF; port skew
-                              24.2 ps; clock slew 25.3 ps
-``rrx_top`` ``core_clk`` to   631.7 to 765.5 ps at SS (133.8 ps), against top-21
+``rrx_top`` ``core_clk`` to   383.9 to 399.9 ps at SS on the routed       top-22
+the eight lane pins           parasitics (spread 16.0 ps)
+``rrx_top`` ``core_clk``     top registers' mean 679.7 ps at SS,         top-22
+                              556.1 ps at TT, 487.2 ps at FF; port skew
+                              20.4 ps; clock skew 37.3 ps; clock slew
+                              33.1 ps
+``rrx_top`` ``core_clk`` to   621.0 to 747.1 ps at SS (126.1 ps), against top-22
 every sink                    the 595 ps cap and the 100 ps window
-``rrx_top`` ``ctrl_clk``      registers' mean 684.2 ps at SS; up to       top-21
-                              725.9 ps against its 714 ps cap
+``rrx_top`` ``ctrl_clk``      registers' mean 679.7 ps at SS; up to       top-22
+                              721.3 ps against its 714 ps cap
 ============================= =========================================== =========
 
 The top's own core registers are aimed 45 ps after the lanes' mean at SS
-(712.7 ps on run top-21, for the lanes' mean and the trunk), so that the
+(715.3 ps on run top-22, for the lanes' mean and the trunk), so that the
 corners' drift of the lanes' tree against the top's delay cells leaves hold
 at the ``rslt_`` inputs at FF. The 595 ps insertion cap is missed, and the
 shader core must balance the ALUs and the sequencer against the arrivals
@@ -92,8 +93,8 @@ VDD and VSS are on an M8 and M9 mesh fed from bumps every 50 um each way
 ``scripts/bump_sources.tcl``). The lanes take their supplies on M5 straps
 through via stacks from the mesh. The static drop limit of 3% per rail is
 shared as 2.5% in the top and 0.5% in the lanes. Sign-off reads 0.35% in
-the lane (run lane-21) and VDD 0.95%, VSS 1.56% at the top (run top-21, on
-the lanes of run lane-20).
+the lane (run lane-21) and 1.35% (9.4 mV) at the top (run top-22, on the
+lanes of run lane-21).
 
 Scan chains
 -----------
@@ -101,8 +102,8 @@ Scan chains
 ============ ============ ============ ====================================
 level        chain        clock        flip-flops (run)
 ============ ============ ============ ====================================
-``rrx_top``  0, 1         ``core_clk`` 444 and 443 (top-21)
-``rrx_top``  2            ``ctrl_clk`` 56 (top-21)
+``rrx_top``  0, 1         ``core_clk`` 444 and 443 (top-22)
+``rrx_top``  2            ``ctrl_clk`` 56 (top-22)
 ``rrx_lane`` 0 to 4       ``core_clk`` 920, 920, 920, 920 and 916 (lane-21)
 ============ ============ ============ ====================================
 
@@ -129,9 +130,11 @@ to 397.4 ps to 419.6 to 451.8 ps on the routed trunk, and three rounds take
 setup from -26.4 ps to -0.5 ps with hold at +8.2 ps in the ECO's own
 timing, leaving six slew pins on the broadcast nets; its sign-off reads
 SIGNOFF FAIL at ``rrx_top-eco`` on those pins and on 2.6 ps of setup at
-lane 6's ``rslt_`` inputs. No top has been built on run lane-21's views
-to the end (``runs/signoff-9.rst``), so neither top has hand-off views of
-this lane.
+lane 6's ``rslt_`` inputs. Run top-22, the top on run lane-21's views,
+signs off (``runs/signoff-10.rst``); its kit-update ECO was started and
+not finished, so the ECO top has no hand-off views of this lane. ``make
+handoff-frozen`` and the ECO lane's hand-off were built from lane-21,
+top-22 and kit-e6 (12, 8 and 12 files).
 
 Hand-off views
 --------------

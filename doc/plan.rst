@@ -122,7 +122,7 @@ entries. Under the admission rule a bundle is accepted no earlier than the
 first read edge of the bundle ahead, which is the edge after that bundle has
 left the top. A second bundle can
 therefore never be accepted while one is still in the queue or the swizzle
-stages, and a second entry would never fill. We decided on one entry. It holds
+stages, and a second entry would never fill. The queue therefore has one entry. It holds
 the bundle from its acceptance edge h to its command edge C(w), and the swizzle
 stages carry only what they compute.
 
@@ -255,7 +255,7 @@ The macros are mirrored so that address and control pins are at the south end
 and read data at the north end, and they are placed on the M4 track grid.
 
 **Height.** Utilization counts cells, taps and macros over the core. The four
-SRAMs take 4 x 16.72 x 84 = 5,618 um2. For about 25,000 cells we count about
+SRAMs take 4 x 16.72 x 84 = 5,618 um2. For about 25,000 cells the estimate counts about
 0.2 um2 a cell once scan, buffers and the clock tree are in (a scan flop is
 0.36 um2, and about a fifth of the cells are flops), which is about
 5,000 um2. The core needed at 48% is then
@@ -278,7 +278,7 @@ on its final database).
 **Channel width.** Each channel carries 256 read-data and 256 write-data nets
 between its two macros and the logic north of them. They run north on the
 vertical layers M3 (pitch 0.036 um) and M5 (pitch 0.048 um), since the macros
-block M1 to M4. We count 75% of the tracks as usable, which is the platform's
+block M1 to M4. The estimate counts 75% of the tracks as usable, which is the platform's
 global-route layer adjustment of 0.25 and leaves room for the M5 straps.
 
 .. list-table::
@@ -412,8 +412,8 @@ between the domains see only local skew.
 SRAM clock
 ~~~~~~~~~~
 
-The SRAM needs its inputs held 50 ps after its clock at every corner. We clock
-each SRAM about 50 ps ahead of the lane registers that drive its address,
+The SRAM needs its inputs held 50 ps after its clock at every corner. Each SRAM is
+clocked about 50 ps ahead of the lane registers that drive its address,
 control and write-data pins. The hold check then asks only that clock-to-Q and
 wire exceed the 10 ps hold uncertainty. With the clocks aligned it would take
 about five hold buffers on each of the 552 SRAM inputs, 2,760 a lane. The
@@ -421,7 +421,7 @@ early clock is taken from the address and write-data paths, which have room
 (see Timing budgets), and it adds to the read path's slack. The "Guilin-RRX
 architecture plan", section Clocks, puts the SRAM clock 50 ps after the
 registers. A later SRAM clock adds to the hold requirement instead of removing
-it, so we reversed the offset. The SRAM clock pins lie inside the 100 ps window
+it, so the offset is reversed here. The SRAM clock pins lie inside the 100 ps window
 like every other sink.
 
 Clock trees as built
@@ -454,7 +454,7 @@ the top sees the lane through its views, the registers' mean is 285.8 ps
 and the latest 319.6 ps.
 
 At the top the lanes come off the tree builder and take ``core_clk`` from a
-trunk of our own (``flow/rrx_top/cts.tcl``). One run of BUFx24 repeaters
+trunk of the project's own (``flow/rrx_top/cts.tcl``). One run of BUFx24 repeaters
 goes from the southwest clock pin to a root under the middle of the lane
 row, and a binary tree of equal wire length goes from there to the eight
 lane pins, all of it in the rows just below the lanes, at most 240 um a
@@ -525,7 +525,7 @@ lane straps and the strip's rails. VDD and VSS bumps stand every 50 um in each
 direction, and each bump is modelled as source points under its 16 um pad.
 
 The static drop limit is 3% per rail for the block. Because the drop inside a
-lane adds to the drop in the top's grid above it, we split the limit between
+lane adds to the drop in the top's grid above it, the limit is split between
 the levels:
 
 .. list-table::
@@ -544,7 +544,7 @@ the levels:
      - about 1.3% at 1.6 W/mm2 with bumps under their pads, against 2.7%
        with one source point a bump (same notes)
 
-These are the locked limits of the two levels. For the estimate we take 4 mW
+These are the locked limits of the two levels. The estimate takes 4 mW
 per SRAM at full rate on top of the workload's power. A lane's SRAMs give
 16 mW over 0.0222 mm2, and with the logic the plan's density is about
 1.5 W/mm2 over the lanes, or about 33 mW a lane. These figures are estimates
@@ -590,7 +590,7 @@ has 938 - 30 = 908 ps. The SRAM has only a typical view, which is derated by
      - 488 ps (908 - 420)
      - 60 ps hop plus 428 ps in the lane
 
-We close every level with about 30 ps of setup slack on paths that are mostly
+Every level closes with about 30 ps of setup slack on paths that are mostly
 M2 to M7 wire, for the kit update.
 
 Top port budgets

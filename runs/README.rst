@@ -160,6 +160,10 @@ top-22  placed          +2.2     0.0      n/a  n/a      n/a 1,726.3    signoff-9
 top-22  clock tree      +2.2     0.0      +8.5 n/a      n/a 1,884.3    signoff-9.rst
 top-22  global route    -35.0    -175.9   +8.9 0        n/a 2,057.9    signoff-9.rst
 top-22  detailed route  -66.5    -1,191.8 -44  n/a      0   2,057.9    signoff-9.rst
+top-22  repair round 1  -17.9    -73.0    +5.8 n/a      0   n/a        signoff-10.rst
+top-22  repair round 2  -0.1     -0.1     +5.8 n/a      0   n/a        signoff-10.rst
+top-22  routed repair   +11.7    0.0      +5.8 n/a      0   2,079.4    signoff-10.rst
+top-22  sign-off        +11.7    n/a      +5.8 0        0   2,011.5    signoff-10.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -209,3 +213,8 @@ second round.
 Runs lane-21, kit-e6 and top-22 were made by make from an empty build folder
 on the 669-row lane (``signoff-9.rst``). Top-22's detailed-route row is the
 repair stage's first timing on the routed SPEF.
+
+Top-22's repair rounds give the flow's timing on that round's extraction;
+their DRC column is the route check's count in a fresh session, the
+in-session router having left 245, 245 and 317 markers that the database
+did not hold (``signoff-10.rst``).

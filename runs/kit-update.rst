@@ -27,7 +27,7 @@ extraction rules                1       coupling and fringe columns of every M2 
 Resistance, vias, M1 and M8 and above keep the kit's figures. The products
 are written exactly (for example 1.84542E-01 becomes 2.0668704E-1), so the
 test can ask for equality. The set_wire_rc figures carry no layer, but the
-signal figure lies within 2% of the mean of the six layers, so we scale them
+signal figure lies within 2% of the mean of the six layers, so they are scaled
 with the layers. The SRAM's Liberty and LEF and the cell GDS are unchanged and
 stay where the kit has them.
 
@@ -98,8 +98,8 @@ with that fault alone::
   FAIL cell_lef lef/asap7sc7p5t_28_R_1x_220121a.lef: 212 cells, 34 banned
        allowed cells missing: INVx1_ASAP7_75t_R
 
-As a check of the rules in the extractor, we extracted the frozen lane's
-routed database once with the kit's rules and once with the updated ones.
+As a check of the rules in the extractor, the frozen lane's
+routed database was extracted once with the kit's rules and once with the updated ones.
 The total wire capacitance went from 60.168 pF to 67.388 pF (1.12001 times),
 the median net's capacitance rose 1.1200 times, and the resistance sections of the two SPEF
 files are identical. This ran by hand and is not in CI.

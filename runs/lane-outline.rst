@@ -26,7 +26,7 @@ utilization                 41.98 %
 =========================== ============
 
 From the scan netlist to routing, cell area has grown by 8 to 24% on this
-kit, the more the further timing was missed. We keep room for the upper
+kit, the more the further timing was missed. The outline keeps room for the upper
 figure so that the routed lane still holds 48%:
 
   height = (3,697.5 x 1.24 + 5,617.9) / (0.48 x 110.916) = 191.6 um

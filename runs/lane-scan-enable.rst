@@ -10,7 +10,7 @@ What the tool said
 ------------------
 
 Timing repair found every scan flop failing on its SE pin, then the stage
-stopped in our own supply check::
+stopped in the flow's own supply check::
 
   [INFO RSZ-0094] Found 4458 endpoints with setup violations.
      1200* | ... | -185.315 | -485.2 | -379436.8 | 4458 | stage_word\[548\]$_DFF_P_/SE

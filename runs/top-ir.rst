@@ -45,7 +45,7 @@ VDD V7, six cuts               1.80 mA              1.37 ohm  2.5 mV
 ============================== ========= ========== ========= =======
 
 The rest of the 48 mV (about 13 mV) lies in the M8 and M9 mesh and its V8
-arrays. A run of our own of the same analysis (lane power at the pins, the
+arrays. An own run of the same analysis (lane power at the pins, the
 bumps as sources, the check's resistances) read the same 6.85% on VDD, and
 with one group of layers made ideal at a time it read 0.92% with ideal M5,
 5.76% with ideal V5 to V7 and 5.20% with ideal M8, M9 and V8. The M5 strap
@@ -132,8 +132,8 @@ and M7 crosses the band only between its stripes. The stacks under the
 no signal on M6 or M7 there: its M6 wires reach 14 um into the lanes, and
 its M7 wires are the strip's drops and the north pins.
 
-We streamed trial grid-2 with the flow's layer map and ran the flow's
-KLayout deck on windows of it: lane 3's band, the channel east of it, the
+Trial grid-2 was streamed with the flow's layer map, and the flow's
+KLayout deck was run on windows of it: lane 3's band, the channel east of it, the
 north end, the die's west end and part of the strip. On M5 to M9 and V5 to
 V8 they show only rules that stock blocks break too (V5.M6.AUX.2,
 V7.M8.AUX.2, M8.S.8, M9.S.8) and markers of shapes cut by the window's

@@ -4,8 +4,8 @@ Top: port buffers for the operand and result ports
 Sign-off's electrical check wants a buffer at every top port that switches.
 The operand and result ports of the eight lanes (4,128 of them) ran straight
 from the top's north pins to the lane pins below, because the lanes left no
-rows at the north edge (see "Top: port buffers and legalisation"). We now
-give them rows of their own above the lanes and one fixed buffer per port.
+rows at the north edge (see "Top: port buffers and legalisation"). The flow now
+gives them rows of their own above the lanes and one fixed buffer per port.
 
 Design
 ------
@@ -64,7 +64,7 @@ The placement report gives, for lane 7::
 
 The worst setup path at placement is the error stop from lane 0 to
 ``issue_ready``'s register (-16.6 ps, +11.9 ps in top-16). Its cells are in
-the strip and the path has the same gates, so we take it for a change of
+the strip and the path has the same gates, so it is taken for a change of
 global placement rather than of the new rows.
 
 The global route is a trial on the placed design (no clock tree, no

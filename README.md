@@ -16,8 +16,8 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 
 ## Status
 
-The design is **not signed off**: the lane and its kit-update ECO sign off,
-the top does not yet.
+Both levels sign off on the frozen build; the top's kit-update ECO does
+not yet, and two of the project's own checks stay open.
 
 The lane signs off on its own. Run lane-21, made by make from an empty
 build folder on the 669-row outline, reads **SIGNOFF PASS** at `rrx_lane`
@@ -28,64 +28,54 @@ The kit-update ECO of that lane (run kit-e6) reads **SIGNOFF PASS** at
 `rrx_lane-eco` (29 passed; setup +23.2 ps, hold +8.2 ps, no banned
 instance).
 
-The top is **open**. Its last sign-off is run top-21, on run lane-20's
-views (`make signoff-top`, `runs/signoff-8.rst`): **SIGNOFF OPEN** at
-`rrx_top` (27 checks passed, slack and electrical open, every miss listed):
-setup -2.9 ps at SS on six `rslt_` inputs of lanes 6 and 7, hold -0.4 ps at
-FF on one endpoint, and one pin 4.4 ps over the slew limit. Routing, DRC,
-LVS, clocks with port skew (24.2 ps), the drop check (VDD 0.95%, VSS
-1.56%), output setup and the port buffers pass. The routed repair now
-carries a mend for each of the three: port buffers step back down the hold
-ladder where the routed setup misses, endpoints short of hold get a cell on
-their hold path where the setup has room, and nets whose loads the slew
-repair leaves over its limit are repaired by length (that repair places
-buffers by a placement estimate of the net, which stays under the limit).
-None of them has been shown on a finished top.
+The top, run top-22 on lane-21's views, reads **SIGNOFF PASS** at
+`rrx_top` (`make signoff-top`, `runs/signoff-10.rst`): setup +11.7 ps at
+SS, hold +5.8 ps at FF, no pin over the slew limit, drop 1.35%, clock skew
+37.3 ps and port skew 20.4 ps, DRC and LVS clean. Its routed repair had
+stopped on router markers in every earlier try; those markers lay in the
+router's model of the session after a restart on DRT-1231, not in the
+database, and the top's repair now checks the written database in a
+fresh router session before it goes on (`flow/rrx_top/route_check.tcl`,
+`make test-route-check`). On the same runs the project's floorplan, SLVT,
+scan-flush, X and IR-spread checks pass.
 
-Run top-22, the top rebuilt on lane-21's views, routes with no marker
-(setup -66.5 ps, hold -44.5 ps on its routed SPEF), but the first round of
-its routed repair leaves 244 to 288 router markers in the strip's middle
-(M2 and M3 shorts and spacing among the issue queue's and scheduler's
-nets) on four tries: with and without the length repair and the hold
-cells, after a second route of every net that a marker names, and with a
-free site kept beside each changed cell. Run top-21 had routed the same
-round without a marker. The cause is not found, so top-22 has no final
-database, no sign-off and no kit-update ECO (`runs/signoff-9.rst`).
+Open, each with its row in `signoff/pending`:
 
-The top's kit-update ECO was last built on run top-21 (run kit-e5): its
-sign-off reads SIGNOFF FAIL at `rrx_top-eco` (28 passed) on six slew pins
-of the broadcast nets (377.2 ps at most) and 2.6 ps of setup at two `rslt_`
-inputs of lane 6, which had no pending row then; both now have one.
-
-Every miss stands in `signoff/pending` with its figure and cause. The clock
-insertion cap of 595 ps is missed (sinks from 631.7 to 765.5 ps on run
-top-21, and `ctrl_clk` 11.9 ps over its 714 ps cap): two trunk designs were
-built, and a third, with wide wires on M6 and M7, is not. Flat timing
-across the levels (setup -13.4 ps, hold -8.0 ps through `rslt_` on runs
-lane-20 and top-21) is open too.
+- The clock insertion cap: `core_clk` sinks reach 747.1 ps against 595 ps
+  and spread over 126.1 ps against a 100 ps window, and `ctrl_clk` reaches
+  721.3 ps against 714 ps (`make clock-check`, runs lane-21 and top-22).
+  Two trunk designs were built; a third, with wide wires on M6 and M7, is
+  not.
+- Flat timing across the levels: setup passes at SS (+0.6 ps), hold misses
+  by 1.7 ps at FF at lane 1's result buffer through `rslt_`, about 7 ps
+  worse than the top's sign-off reads on the lane's views.
+- The top's kit-update ECO: its last sign-off is that of run kit-e5 on the
+  older top-21 (SIGNOFF FAIL at `rrx_top-eco` on six slew pins and 2.6 ps
+  of setup). The ECO of top-22 was started and not finished.
 
 No `make signoff` from one fresh clone has been run on these builds: the
-runs were made target by target in one build folder. `runs/signoff.csv`
-holds the lane's figures of run lane-21, the ECO lane's of run kit-e6, the
-top's of run top-21 and the ECO top's of run kit-e5.
+runs were made target by target in one build folder, and release 1.0 is
+not made. `runs/signoff.csv` holds the lane's figures of run lane-21, the
+ECO lane's of run kit-e6, the top's of run top-22 and the ECO top's of run
+kit-e5.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +26.0 ps; top -2.9 ps (`rslt_` into lanes 6 and 7); flat across the levels -13.4 ps on lane-20 with top-21 | lane-21, top-21, lane-20 |
-| hold at SS and FF | lane +7.8 ps at FF; top -0.4 ps at FF on one endpoint (`run_stop` to `status_running`), SS +27.4 ps (-12.2 ps at FF on top-20) | lane-21, top-21 |
+| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +26.0 ps; top +11.7 ps; flat across the levels +0.6 ps | lane-21, top-22 |
+| hold at SS and FF | lane +7.8 ps at FF; top +5.8 ps at FF, +10.9 ps at SS; flat across the levels -1.7 ps at FF (lane 1's result buffer through `rslt_`) | lane-21, top-22 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
 | about 215,000 cells, 32 SRAMs | 219,922 cells at the first synthesis (8 x 26,355 + 9,082); 32 SRAMs | synthesis |
 | lane utilization 48% | 48.51% routed (fill left out; window 47.5% to 50%) | lane-21 |
 | top channels 12 um at most | 5 um | top-19 |
-| SLVT at most 35% of cells per level | lane 1.43%, top 3.60% | lane-18, top-18 |
-| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 631.7 to 765.5 ps across the hierarchy (133.8 ps) on lane-20 with top-21; ctrl_clk up to 725.9 ps; lane skew 56.0 ps | lane-20, top-21, lane-21 |
-| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.35%; top VDD 0.95%, VSS 1.56% | lane-21, top-21 |
-| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-21, top-21 |
-| power | lane 36.2 mW, top 297.7 mW on the workload | lane-21, top-21 |
+| SLVT at most 35% of cells per level | lane 1.39%, top 2.71% | lane-21, top-22 |
+| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 621.0 to 747.1 ps across the hierarchy (126.1 ps); ctrl_clk up to 721.3 ps; skew at sign-off: lane 56.0 ps, top 37.3 ps | lane-21, top-22 |
+| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.35%; top 1.35% | lane-21, top-22 |
+| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-21, top-22 |
+| power | lane 36.2 mW, top 297.5 mW on the workload | lane-21, top-22 |
 | kit update | the update costs the frozen lane 41.9 ps of setup in the flow's timing (to -15.6 ps) and about 10 ps of mean clock arrival; the ECO lane signs off at +23.2 ps | kit-e6 |
 
-![Routed top, run top-20 (run top-21 draws the same picture): the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
+![Routed top, run top-22: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
 The lane's clock tree and the top's trunk are described in `doc/plan.rst`
 (Clock trees as built). The benches cover 100% of the RTL's lines and branches
@@ -143,7 +133,7 @@ run takes hours and stays out of CI.
 The kit update (`make kit-update`, `runs/kit-update.rst`) is applied as an
 ECO on the frozen routed databases: `make eco-lane` and `make eco-top` write
 the ECO builds to `build/eco/LEVEL` with the updated views
-(`flow/kit_eco.tcl`, two rounds of repair and incremental routing), and
+(`flow/kit_eco.tcl`, three rounds of repair and incremental routing, each in a process of its own), and
 `signoff/rrx_lane_eco.toml` and `signoff/rrx_top_eco.toml` judge them
 against the same limits, with a `[frozen]` table against the frozen build.
 `make signoff` runs them after the frozen levels. `make handoff` collects
