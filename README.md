@@ -16,8 +16,9 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 
 ## Status
 
-Both levels sign off on the frozen build; the top's kit-update ECO does
-not yet, and two of the project's own checks stay open.
+Both levels read **SIGNOFF PASS**. Closure is not complete: two of the
+project's own checks (flat timing and the clock window) fail, and the top's
+kit-update ECO has no passing sign-off yet.
 
 The lane signs off on its own. Run lane-21, made by make from an empty
 build folder on the 669-row outline, reads **SIGNOFF PASS** at `rrx_lane`
