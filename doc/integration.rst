@@ -132,7 +132,7 @@ timing, leaving six slew pins on the broadcast nets; its sign-off reads
 SIGNOFF FAIL at ``rrx_top-eco`` on those pins and on 2.6 ps of setup at
 lane 6's ``rslt_`` inputs. Run top-22, the top on run lane-21's views,
 signs off (``runs/signoff-10.rst``); its kit-update ECO was started and
-not finished, so the ECO top has no hand-off views of this lane. ``make
+stopped by the machine's out-of-memory killer in its first round, so the ECO top has no hand-off views of this lane. ``make
 handoff-frozen`` and the ECO lane's hand-off were built from lane-21,
 top-22 and kit-e6 (12, 8 and 12 files).
 

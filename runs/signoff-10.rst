@@ -206,7 +206,10 @@ the lane pins from 383.9 to 399.9 ps to 409.5 to 428.5 ps on the routed
 trunk, and the ECO lane's insertion is 330.3 ps (registers' mean
 289.4 ps). Round 1 changed 475 cells and cleared the wires of 1,220 nets;
 its route on 4 threads met DRT-1231 on the same SE pin as the frozen top's
-first round (``u_scheduler.table_reg[5]``) and was still running when this
-record was written. At four threads a round of the top takes well over an
-hour, so the ECO was not finished in this session, and the top's ECO
-sign-off stays that of run kit-e5 on top-21, with its pending rows.
+first round (``u_scheduler.table_reg[5]``), and the restarted route was
+killed by the kernel's out-of-memory killer at 07:04 (12.4 GB resident),
+while the second sign-off run and the four flat-timing sessions ran beside
+it on the 47 GB machine. The ECO was not started again, since at four
+threads a round of the top takes well over an hour; the top's ECO sign-off
+stays that of run kit-e5 on top-21, with its pending rows. The top's ECO
+needs the machine to itself, or at most the lane's runs beside it.

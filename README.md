@@ -52,7 +52,8 @@ Open, each with its row in `signoff/pending`:
   worse than the top's sign-off reads on the lane's views.
 - The top's kit-update ECO: its last sign-off is that of run kit-e5 on the
   older top-21 (SIGNOFF FAIL at `rrx_top-eco` on six slew pins and 2.6 ps
-  of setup). The ECO of top-22 was started and not finished.
+  of setup). The ECO of top-22 was started and stopped by the machine's
+  out-of-memory killer in its first round's route (`runs/signoff-10.rst`).
 
 No `make signoff` from one fresh clone has been run on these builds: the
 runs were made target by target in one build folder, and release 1.0 is
