@@ -6,7 +6,7 @@ module rrx_ctrl_regs
 ) (
   input  logic        clk,                  // ctrl_clk
   input  logic        rst_n,                // synchronous, from the reset register stage
-  input  logic        rst_async_n,          // synchronizer output, drops the readies at once
+  input  logic        rst_async_n,          // synchronizer output, drops the readies and valids at once
 
   // AXI4-LITE SLAVE
   input  logic        ctl_awvalid,
@@ -295,13 +295,15 @@ module rrx_ctrl_regs
   end
 
   // PORTS
-  // The readies fall with the reset pin, before the synchronous reset reaches the registers.
+  // The readies and the response valids fall with the reset pin, before the
+  // synchronous reset reaches the registers (AMBA AXI and ACE Protocol
+  // Specification, A3.1.2: during reset a slave drives RVALID and BVALID LOW).
   assign ctl_awready = awready & rst_async_n;
   assign ctl_wready  = wready & rst_async_n;
   assign ctl_arready = arready & rst_async_n;
-  assign ctl_bvalid  = bvalid;
+  assign ctl_bvalid  = bvalid & rst_async_n;
   assign ctl_bresp   = bresp;
-  assign ctl_rvalid  = rvalid;
+  assign ctl_rvalid  = rvalid & rst_async_n;
   assign ctl_rdata   = rdata;
   assign ctl_rresp   = rresp;
 
