@@ -16,7 +16,8 @@ Connections
   synchronous and their crossings inside the block are timed, so the divider
   must keep that phase.
 * ``core_rst_n`` and ``ctrl_rst_n`` are asynchronous and active low. Each is
-  synchronized inside the block. Either may be asserted alone.
+  synchronized inside the block. Either may be asserted alone. The minimum
+  pulse width is given under Resets in the Guilin-RRX interface.
 * ``issue_`` connects to the sequencer. It is a valid/ready link, and
   ``issue_ready`` comes from a register.
 * ``opnd_`` and ``rslt_`` of lane n connect to the ALU of lane n. Their pins

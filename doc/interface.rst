@@ -208,6 +208,9 @@ edge e:
   stages. A bundle leaves the top at its command edge C(w); a rejected bundle
   at h + 2.
 
+Before acceptance, ``issue_valid`` may fall and ``issue_bundle`` may change;
+only the edge at which both are 1 takes the bundle.
+
 So a bundle is accepted no earlier than the first read edge of the bundle
 ahead of it. With ``issue_valid`` held at 1 and nothing waiting, bundles are
 accepted at C(w) + 1 and take window w + 1, one bundle per window.
@@ -341,7 +344,8 @@ stays 1.
 
 Halted reads 1 (running) while the core domain is running in the sense of the
 admission rule, and 0 otherwise: RS is 0, an error stop, a soft reset in
-progress or a core reset. Idle reads 1 when no accepted bundle is in flight.
+progress or a core reset (in a core reset, from the edge at which the core
+logic takes its reset values). Idle reads 1 when no accepted bundle is in flight.
 A bundle is in flight from its acceptance edge h through its bank write edge
 C(w + WDELAY + 1), or through h + 2 if it is rejected.
 
@@ -376,11 +380,14 @@ Resets
 Each domain has a reset synchronizer that asserts at once and releases on
 its own clock, and the logic of the domain resets synchronously behind it.
 
+* Each reset pin must stay low across at least four rising edges of its
+  domain's clock.
 * Let e1 be the first edge of a domain's clock that samples its reset pin
   high. The domain's logic takes its reset values at every edge up to and
   including e5, the fifth such edge; this is R. From R + 1 the logic runs.
 * When the pin falls, the domain's ready outputs (``issue_ready``, or
-  ``ctl_awready``, ``ctl_wready`` and ``ctl_arready``) fall at once, without
+  ``ctl_awready``, ``ctl_wready`` and ``ctl_arready``) and the control port's
+  response valids (``ctl_bvalid`` and ``ctl_rvalid``) fall at once, without
   a clock. The logic keeps running for three more edges and takes its reset
   values from the fourth edge that samples the pin low, which is the same edge
   in the top and in every lane.
@@ -396,8 +403,9 @@ again after R + 1.
 A control reset alone returns CTRL, Err_Irq and the AXI channel state to their
 reset values. RS falls, so issue stops and the bundles already accepted
 finish. The core domain keeps its state, including the error stop and the
-cause bits. Err_Irq is 0 after a control reset and is not set again by cause
-bits that were already 1 when the reset ended.
+cause bits. Err_Irq is 0 after a control reset and is not set again by a
+cause bit that the control domain samples as 1 at R; a cause bit first
+sampled as 1 after R sets it.
 
 Soft reset
 ~~~~~~~~~~
@@ -409,10 +417,11 @@ gracefully:
 2. Bundles in flight finish, with their bank writes.
 3. When no bundle is in flight, the top's core logic and every lane take
    their reset values at one edge. The window grid is kept.
-4. The core domain then holds a done level until it sees Reset low. At the
-   control edge at which Reset and that level are both 1, CTRL (RS, Reset,
-   Err_IrqEn) and Err_Irq return to their reset values, and Reset reads 0. A
-   CTRL or STATUS write completing at that edge still gets OKAY but is lost.
+4. The core domain then holds a done level, with issue stopped, until it
+   sees Reset low. At the control edge at which Reset and that level are
+   both 1, CTRL (RS, Reset, Err_IrqEn) and Err_Irq return to their reset
+   values, and Reset reads 0. A CTRL or STATUS write completing at that edge
+   still gets OKAY but is lost.
 
 A soft reset completes within 30 core cycles of the write when nothing is in
 flight, and at most 30 cycles after the last bundle's bank write otherwise.
