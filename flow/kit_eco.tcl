@@ -169,8 +169,35 @@ proc place_instance {master name x y orient connections} {
   return $inst
 }
 
+# The smallest allowed cell of a family in one Vt.
+proc smallest_master {family vt} {
+  global masters
+  set best {}
+  dict for {name master} $masters {
+    if {![regexp "^${family}x\[^_\]+_ASAP7_75t_${vt}\$" $name]} continue
+    if {$best eq "" || [$master getWidth] < [$best getWidth]} {
+      set best $master
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 83 "no allowed $family cell in $vt"
+  }
+  return $best
+}
+
+# A nested inverting gate splits into its AND-OR or OR-AND head on A1, A2
+# and B, and an inverting tail that takes the head's output (head) with C
+# and D: A2O1A1I = NAND2(AO21, C), A2O1A1O1I = AOI21(AO21, C, D) and
+# O2A1O1I = NOR2(OA21, C). Each tail is given as its pins and their sources.
+set nested_forms {
+  A2O1A1I   {AO21 NAND2 {A head B C}}
+  A2O1A1O1I {AO21 AOI21 {A1 head A2 C B D}}
+  O2A1O1I   {OA21 NOR2  {A head B C}}
+}
+
 set swapped 0
 set split 0
+set nested 0
 foreach inst [banned_instances] {
   set name [[$inst getMaster] getName]
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
@@ -184,6 +211,30 @@ foreach inst [banned_instances] {
     if {[[$term getMTerm] getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"} {
       lappend connections [[$term getMTerm] getName] [$term getNet]
     }
+  }
+
+  # NESTED GATES
+  if {[regexp {^([AO0-9]+I)x} $name -> form] && [dict exists $nested_forms $form]} {
+    lassign [dict get $nested_forms $form] head_family tail_family tail_map
+    set pins [dict create {*}$connections]
+    foreach pin [list A1 A2 B Y {*}[lsearch -all -inline -not -exact [dict values $tail_map] head]] {
+      if {![dict exists $pins $pin]} {
+        utl::error FLW 87 "$inst_name ($name) has no net on $pin"
+      }
+    }
+    set head_master [smallest_master $head_family $vt]
+    set inner [odb::dbNet_create $block ${prefix}_nested_[incr nested]]
+    dict set pins head $inner
+    set tail_connections [list Y [dict get $pins Y]]
+    dict for {tail_pin source} $tail_map {
+      lappend tail_connections $tail_pin [dict get $pins $source]
+    }
+    odb::dbInst_destroy $inst
+    place_instance $head_master $inst_name $x $y $orient \
+      [list A1 [dict get $pins A1] A2 [dict get $pins A2] B [dict get $pins B] Y $inner]
+    place_instance [smallest_master $tail_family $vt] ${prefix}_nested_tail_$nested \
+      [expr {$x + [$head_master getWidth]}] $y $orient $tail_connections
+    continue
   }
 
   # SLVT below x1 takes the LVT cell of the same name, which has the same
@@ -229,7 +280,7 @@ foreach inst [banned_instances] {
   place_instance [dict get $masters INVx1_ASAP7_75t_$vt] ${prefix}_inverter_$split \
     [expr {$x + [$twin_master getWidth]}] $y $orient [list A $inner Y $output]
 }
-utl::info FLW 84 "$swapped banned cells swapped for another Vt, $split replaced by a twin and an inverter"
+utl::info FLW 84 "$swapped banned cells swapped for another Vt, $split replaced by a twin and an inverter, $nested nested gates split in two"
 
 # REPAIR
 # Setup repair keeps every buffer, as in the routing stage: a removal during
@@ -281,6 +332,7 @@ set file [open $build/reports/$stage.banned.txt w]
 puts $file "banned_before $banned_before"
 puts $file "swapped $swapped"
 puts $file "split $split"
+puts $file "nested $nested"
 puts $file "banned_after $banned_after"
 close $file
 if {$banned_after} {

@@ -11,6 +11,17 @@ set tech_lef $kit_update/lef/[file tail $tech_lef]
 set cell_lefs [lmap lef $cell_lefs { string cat $kit_update/lef/ [file tail $lef] }]
 set banned_cells_file $kit_update/banned_cells.txt
 
+# FILLERS
+# The update bans the SLVT xp5 filler, so only the fillers that it keeps
+# are placed.
+set banned_file [open $banned_cells_file]
+set banned_names [lmap line [split [string trim [read $banned_file]] \n] { lindex $line 0 }]
+close $banned_file
+set filler_cells [lmap cell $filler_cells { expr {$cell in $banned_names ? [continue] : $cell} }]
+if {$filler_cells eq ""} {
+  error "no filler cell left after the kit update"
+}
+
 # HARDENED BLOCKS
 # A level above the lane reads the lane's ECO build.
 set block_lefs [lmap view $block_lefs { regsub {^build/} $view build/eco/ }]

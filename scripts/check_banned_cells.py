@@ -48,10 +48,39 @@ def instances(path):
     return cells
 
 
+# PLACED DESIGN
+# The DEF's COMPONENTS section holds every placed instance, fillers, taps
+# and decaps included, which a netlist leaves out.
+def components(path):
+    cells = Counter()
+    declared = None
+    inside = False
+    with open(path, encoding="latin-1") as stream:
+        for line in stream:
+            words = line.split()
+            if not inside:
+                if words[:1] == ["COMPONENTS"]:
+                    inside = True
+                    declared = int(words[1])
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                inside = False
+                break
+            if words[:1] == ["-"]:
+                if len(words) < 3:
+                    raise ValueError(f"{path}: unparsed component: {line.strip()[:80]}")
+                cells[words[2]] += 1
+    if declared is None or inside:
+        raise ValueError(f"{path}: no complete COMPONENTS section")
+    if sum(cells.values()) != declared:
+        raise ValueError(f"{path}: {sum(cells.values())} components read, {declared} declared")
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--banned", required=True)
-    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("designs", nargs="+", help="placed DEF files or Verilog netlists")
     options = parser.parse_args()
 
     with open(options.banned) as stream:
@@ -60,9 +89,9 @@ def main():
         sys.exit(f"{options.banned}: empty banned list")
 
     failed = False
-    for path in options.netlists:
+    for path in options.designs:
         try:
-            cells = instances(path)
+            cells = components(path) if path.endswith(".def") else instances(path)
         except (ValueError, OSError) as error:
             print(f"FAIL {error}")
             failed = True

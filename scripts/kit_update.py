@@ -97,8 +97,11 @@ def input_count(text, opened, closed):
     return count
 
 
-# The AOI and OAI families only: the kit names its nested gates A2O1A1I and
-# O2A1O1I, and those are not counted as AOI or OAI gates.
+# Every inverting AND-OR gate counts as an AOI or OAI gate, the nested ones
+# (A2O1A1I, O2A1O1I, A2O1A1O1I) included.
+INVERTING_AND_OR = re.compile(r"^(?:(?:AOI|OAI)\d+|(?:[AO]\d+)+I)$")
+
+
 def ban_reason(cell, inputs):
     match = CELL_NAME.match(cell)
     if not match:
@@ -107,8 +110,8 @@ def ban_reason(cell, inputs):
     reasons = []
     if match.group("vt") == "SL" and drive < 1:
         reasons.append(f"SLVT drive {drive} below x1")
-    if re.match(r"^(AOI|OAI)\d+$", match.group("family")) and inputs >= 4:
-        reasons.append(f"{match.group('family')[:3]} with {inputs} inputs")
+    if INVERTING_AND_OR.match(match.group("family")) and inputs >= 4:
+        reasons.append(f"inverting AND-OR {match.group('family')} with {inputs} inputs")
     return VT_NAMES[match.group("vt")], str(drive), reasons
 
 
@@ -118,12 +121,14 @@ def update_liberty(job):
     _, body_start, body_end = library_body(text)
     kept = []
     banned = []
+    names = set()
     cells = 0
     position = 0
     for kind, name, line_start, opened, closed in child_groups(text, body_start, body_end):
         if kind != "cell":
             continue
         cells += 1
+        names.add(name)
         inputs = input_count(text, opened, closed)
         vt, drive, reasons = ban_reason(name, inputs)
         if not reasons:
@@ -135,7 +140,7 @@ def update_liberty(job):
     if cells == 0:
         raise ValueError(f"{source}: no cell found")
     write_text(target, "".join(kept))
-    return source, cells, banned
+    return source, cells, banned, names
 
 
 # CELL LEF
@@ -159,6 +164,15 @@ def update_cell_lef(source, target, banned_names):
         raise ValueError(f"{source}: MACRO {skipping} has no END")
     write_text(target, "".join(kept))
     return removed
+
+
+def lef_macros(path):
+    macros = set()
+    for line in read_text(path).splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "MACRO":
+            macros.add(words[1])
+    return macros
 
 
 # TECHNOLOGY LEF
@@ -260,11 +274,28 @@ def main():
 
     # Liberty
     banned = {}
-    for source, cells, found in results:
+    liberty_names = set()
+    for source, cells, found, names in results:
+        liberty_names |= names
         for entry in found:
             if banned.setdefault(entry[0], entry) != entry:
                 raise ValueError(f"{entry[0]} differs between corners")
         print(f"{os.path.basename(source)}: {cells} cells, {len(found)} removed")
+
+    # Physical cells
+    # Fillers, taps and decaps have no Liberty cell, so the rule is applied
+    # to their LEF names; a name without a drive tag (TAPCELL) has no drive
+    # to ban.
+    physical = 0
+    for name in options.cell_lef:
+        for macro in lef_macros(paths(name)[0]) - liberty_names:
+            physical += 1
+            if not CELL_NAME.match(macro):
+                continue
+            vt, drive, reasons = ban_reason(macro, 0)
+            if reasons:
+                banned[macro] = (macro, vt, drive, 0, "; ".join(reasons) + " (physical cell)")
+    print(f"physical cells: {physical}, {sum(1 for entry in banned.values() if entry[3] == 0)} banned")
 
     # Cell LEFs
     removed = set()

@@ -87,7 +87,7 @@ own-signoff-checks-eco: build/eco/rrx_lane/final.odb build/eco/rrx_top/final.odb
 	BLOCK=rrx_lane ODB=build/eco/rrx_lane/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 	BLOCK=rrx_top ODB=build/eco/rrx_top/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 	@failed=; \
-	$(MAKE) --no-print-directory check-banned BANNED_NETLISTS="build/eco/rrx_lane/final.v build/eco/rrx_top/final.v" || failed="$$failed check-banned"; \
+	$(MAKE) --no-print-directory check-banned || failed="$$failed check-banned"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_OUT=build/scansim/eco LANE_NETLIST=build/eco/rrx_lane/final.v \
 		TOP_NETLIST=build/eco/rrx_top/final.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory -f tests/own_checks.mk own-checks $(ECO_OWN_SETTINGS) || failed="$$failed own-checks"; \

@@ -65,21 +65,29 @@ test-kit-views-missing: $(KIT_UPDATE)/banned_cells.txt | test-kit-views-banned
 	[ $$(grep -c '^FAIL' $(KIT_CASES)/missing.log) = 1 ]
 
 # BANNED INSTANCES
-# No instance of a banned cell in the final netlists; BANNED_NETLISTS takes
-# others, such as an ECO build's.
-BANNED_NETLISTS ?= build/rrx_lane/final.v build/rrx_top/final.v
+# No instance of a banned cell in the placed ECO designs, physical cells
+# included; BANNED_DESIGNS takes other DEFs or netlists.
+BANNED_DESIGNS ?= build/eco/rrx_lane/final.def build/eco/rrx_top/final.def
 
 check-banned: $(KIT_UPDATE)/banned_cells.txt
-	$(PYTHON_EXE) scripts/check_banned_cells.py --banned $< $(BANNED_NETLISTS)
+	$(PYTHON_EXE) scripts/check_banned_cells.py --banned $< $(BANNED_DESIGNS)
 
-# The check must fail on tests/cases/banned_netlist.v and pass once its two
-# banned cells are swapped for allowed ones.
+# The check must fail on tests/cases/banned_netlist.v and on
+# tests/cases/banned_design.def (a nested AOI gate and an SLVT xp5 filler),
+# and pass once their banned cells are swapped for allowed ones.
 test-check-banned: $(KIT_UPDATE)/banned_cells.txt | test-kit-views-missing
 	@mkdir -p $(KIT_CASES)
 	! $(PYTHON_EXE) scripts/check_banned_cells.py --banned $< tests/cases/banned_netlist.v
 	sed -e 's/HB1xp67_ASAP7_75t_SL/HB1xp67_ASAP7_75t_R/' -e 's/AOI22xp5_ASAP7_75t_R/AO22x1_ASAP7_75t_R/' \
 		tests/cases/banned_netlist.v > $(KIT_CASES)/allowed_netlist.v
 	$(PYTHON_EXE) scripts/check_banned_cells.py --banned $< $(KIT_CASES)/allowed_netlist.v
+	! $(PYTHON_EXE) scripts/check_banned_cells.py --banned $< tests/cases/banned_design.def > $(KIT_CASES)/banned_design.log
+	cat $(KIT_CASES)/banned_design.log
+	grep -q "FILLERxp5_ASAP7_75t_SL$$" $(KIT_CASES)/banned_design.log
+	grep -q "A2O1A1Ixp33_ASAP7_75t_R$$" $(KIT_CASES)/banned_design.log
+	sed -e 's/FILLERxp5_ASAP7_75t_SL/FILLERxp5_ASAP7_75t_L/' -e 's/A2O1A1Ixp33_ASAP7_75t_R/AO21x1_ASAP7_75t_R/' \
+		tests/cases/banned_design.def > $(KIT_CASES)/allowed_design.def
+	$(PYTHON_EXE) scripts/check_banned_cells.py --banned $< $(KIT_CASES)/allowed_design.def
 
 # UPDATE MARGIN
 # The routed level extracted with the kit's rules and with the updated

@@ -93,9 +93,10 @@ def compare_cells(kind, kit_path, view_path, banned):
         changed = [name for (name, text), (_, view_text) in zip(expected, view_cells) if text != view_text]
         if changed or len(expected) != len(view_cells):
             faults.append(f"cells changed or reordered: {' '.join(changed[:5])}")
-    inputs = {}
     if kind == "liberty":
         inputs = {name: input_pins(text) for name, text in kit_cells}
+    else:
+        inputs = {name: None for name in kit_names}
     summary = f"{len(kit_cells)} cells, {len(kit_cells) - len(expected)} banned"
     return faults, summary, inputs
 
@@ -182,17 +183,19 @@ def check(job):
 
 
 # BANNED LIST AGAINST THE RULE
-# Held independently of the script: SLVT with an xp drive name, and AOI or
-# OAI families with four or more input pins in the kit's Liberty.
+# Held independently of the script: SLVT with an xp drive name, physical
+# cells included, and inverting AND-OR gates (AOI, OAI and the nested
+# A2O1A1I kind) with four or more input pins in the kit's Liberty.
 def rule_faults(banned, inputs):
     faults = []
     expected = set()
     for name, count in inputs.items():
         below_x1 = re.search(r"xp\d+[A-Za-z]*_ASAP7_75t_SL$", name)
-        complex_gate = re.match(r"^(AOI|OAI)\d+x", name) and count >= 4
+        inverting = re.match(r"^(AOI|OAI)\d+x", name) or re.match(r"^[AO][AO0-9]*Ix", name)
+        complex_gate = inverting and count is not None and count >= 4
         if below_x1 or complex_gate:
             expected.add(name)
-    if not inputs:
+    if not any(count is not None for count in inputs.values()):
         faults.append("no Liberty cell read")
     unlisted = sorted(expected - banned)
     extra = sorted(banned - expected)
@@ -228,7 +231,9 @@ def main():
     failed = 0
     inputs = {}
     for kind, view_path, faults, summary, cell_inputs in results:
-        inputs.update(cell_inputs)
+        for name, count in cell_inputs.items():
+            if inputs.get(name) is None:
+                inputs[name] = count
         state = "FAIL" if faults else "ok"
         print(f"{state:4} {kind:8} {os.path.relpath(view_path, options.views)}: {summary}")
         for fault in faults:
