@@ -741,10 +741,10 @@ Kit update ECO
 After freeze the kit update bans two groups of cells and raises wire
 capacitance:
 
-* SLVT cells below x1 drive (xp33, xp5 and xp67).
-* AOI and OAI gates with four or more inputs in every Vt. AOI22 and OAI22
-  count as four-input gates, so of the kit's AOI and OAI gates only AOI21 and
-  OAI21 remain.
+* SLVT cells below x1 drive (xp33, xp5 and xp67), the xp5 filler included.
+* AOI and OAI gates with four or more inputs in every Vt. Every inverting
+  AND-OR gate counts, the nested A2O1A1I, A2O1A1O1I and O2A1O1I included, so
+  of the kit's inverting AND-OR gates only AOI21 and OAI21 remain.
 * Wire capacitance per unit length rises 12% on M2 to M7.
 
 A build-time script copies the installed kit's views into the build folder and
@@ -756,9 +756,12 @@ The ECO is a script on the frozen routed databases of both levels. The frozen
 RTL and scripts stay unchanged so that make still rebuilds them, and any RTL or
 test change goes in as a patch applied to a copy. Lane outlines, macro
 placement and pins stay as frozen. The script replaces each banned instance in
-place with allowed cells of the same function, using the free area that 48%
-utilization leaves, then repairs timing under the new capacitance and reroutes
-the changed nets. The ECO builds have their own sign-off configurations with
-the same locked limits and a ``[frozen]`` table, and no banned instance may
+place with allowed cells of the same function (a nested gate becomes an AO21
+or OA21 and a NAND2, NOR2 or AOI21, a wide AOI or OAI its non-inverting twin
+and an inverter, an SLVT cell below x1 its LVT twin), using the free area that 48%
+utilization leaves, then repairs timing under the new capacitance, reroutes
+the changed nets and fills again with the R and L fillers. The ECO builds
+have their own sign-off configurations with the same locked limits and a
+``[frozen]`` table, and no banned instance, physical cells included, may
 remain at any level. The margins kept for it are the 55 ps under the insertion
 cap and about 30 ps of setup slack on wire-dominated paths.
