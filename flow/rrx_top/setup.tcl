@@ -187,6 +187,7 @@ set max_displacement {30 200}
 # the stage runs; its first round also brings the clock's heads to the
 # routed goal (clock_tree_correct in flow/rrx_top/cts.tcl).
 
-# Flat timing reads hold inside a block a few picoseconds worse than the
-# block alone, so the routed block keeps a margin.
-set eco_hold_margin 8
+# Flat timing read the result ports' hold 7.5 ps worse than the lanes'
+# views (+5.8 ps on the views, -1.7 ps flat, runs lane-21 and top-22), so
+# the routed top keeps 12 ps.
+set eco_hold_margin 12
