@@ -631,13 +631,15 @@ module rrx_tb;
     expected = model.arready_reg && ctrl_rst_n;
     if (ctl_arready !== expected)
       fail($sformatf("ctl_arready expected %0b got %0b", expected, ctl_arready));
-    if (ctl_bvalid !== model.bvalid)
-      fail($sformatf("ctl_bvalid expected %0b got %0b", model.bvalid, ctl_bvalid));
-    else if (model.bvalid && ctl_bresp !== model.bresp)
+    expected = model.bvalid && ctrl_rst_n;
+    if (ctl_bvalid !== expected)
+      fail($sformatf("ctl_bvalid expected %0b got %0b", expected, ctl_bvalid));
+    else if (expected && ctl_bresp !== model.bresp)
       fail($sformatf("ctl_bresp expected %0b got %0b", model.bresp, ctl_bresp));
-    if (ctl_rvalid !== model.rvalid)
-      fail($sformatf("ctl_rvalid expected %0b got %0b", model.rvalid, ctl_rvalid));
-    else if (model.rvalid) begin
+    expected = model.rvalid && ctrl_rst_n;
+    if (ctl_rvalid !== expected)
+      fail($sformatf("ctl_rvalid expected %0b got %0b", expected, ctl_rvalid));
+    else if (expected) begin
       if (ctl_rresp !== model.rresp)
         fail($sformatf("ctl_rresp expected %0b got %0b", model.rresp, ctl_rresp));
       if (model.rmode == READ_EXACT && ctl_rdata !== model.rdata)
@@ -969,6 +971,9 @@ module rrx_tb;
       #(period_ns / 20.0);
       if (ctl_awready !== 1'b0 || ctl_wready !== 1'b0 || ctl_arready !== 1'b0)
         fail("AXI readies did not fall at once with ctrl_rst_n");
+      if (ctl_bvalid !== 1'b0 || ctl_rvalid !== 1'b0)
+        fail($sformatf("ctl_bvalid %0b and ctl_rvalid %0b did not fall at once with ctrl_rst_n",
+                       ctl_bvalid, ctl_rvalid));
     end
   endtask
 
@@ -1508,6 +1513,93 @@ module rrx_tb;
     readback(0, 16);
   endtask
 
+  // Control reset with a write response and a read response both held by the master.
+  task automatic test_ctrl_reset_responses();
+    logic [31:0] config_word;
+    logic [31:0] data;
+    int low_edges;
+    int hold_edges;
+    config_word = 32'(LANES) | (32'(ALU_LATENCY) << 8);
+    start_up(6);
+    // The master process has no request here, so the test drives the channels
+    // itself to keep both responses pending across the reset.
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(10);
+      ctl_bready = 1'b0;
+      ctl_rready = 1'b0;
+
+      // write of CTRL, response held
+      ctrl_drive_point();
+      if (ctl_awready !== 1'b1 || ctl_wready !== 1'b1)
+        fail("write channels not ready for the held write");
+      ctl_awvalid = 1'b1;
+      ctl_awaddr = ADDR_CTRL;
+      ctl_wvalid = 1'b1;
+      ctl_wdata = 32'h0;
+      ctl_wstrb = 4'hF;
+      ctrl_drive_point();
+      ctl_awvalid = 1'b0;
+      ctl_awaddr = 8'(junk_word());
+      ctl_wvalid = 1'b0;
+      ctl_wdata = junk_word();
+      if (ctl_bvalid !== 1'b1 || ctl_bresp !== RESP_OKAY)
+        fail($sformatf("held write of CTRL gives ctl_bvalid %0b ctl_bresp %0b", ctl_bvalid, ctl_bresp));
+
+      // read of CONFIG, response held
+      if (ctl_arready !== 1'b1)
+        fail("read channel not ready for the held read");
+      ctl_arvalid = 1'b1;
+      ctl_araddr = ADDR_CONFIG;
+      ctrl_drive_point();
+      ctl_arvalid = 1'b0;
+      ctl_araddr = 8'(junk_word());
+      if (ctl_rvalid !== 1'b1 || ctl_rresp !== RESP_OKAY || ctl_rdata !== config_word)
+        fail($sformatf("held read of CONFIG gives ctl_rvalid %0b ctl_rresp %0b ctl_rdata %08h",
+                       ctl_rvalid, ctl_rresp, ctl_rdata));
+
+      // Round 0 drops the pin just after a control edge, round 1 just after the
+      // core edge between two, three quarters of a core period before the next one.
+      if (round == 1)
+        @(negedge core_clk);
+      if (ctl_bvalid !== 1'b1 || ctl_rvalid !== 1'b1)
+        fail($sformatf("responses not pending before the control reset: ctl_bvalid %0b ctl_rvalid %0b",
+                       ctl_bvalid, ctl_rvalid));
+      drive_ctrl_reset(0);
+
+      // pin low across hold_edges control edges
+      hold_edges = 4 + round;
+      low_edges = 0;
+      while (low_edges < hold_edges) begin
+        @(negedge core_clk);
+        if (ctl_bvalid !== 1'b0 || ctl_rvalid !== 1'b0)
+          fail($sformatf("ctl_bvalid %0b ctl_rvalid %0b with ctrl_rst_n low, %0d control edges after its fall",
+                         ctl_bvalid, ctl_rvalid, low_edges));
+        if (ctrl_clk === 1'b0)
+          low_edges++;
+      end
+      drive_ctrl_reset(1);
+
+      // release through R
+      while (model.ctrl_resetting || model.ctrl_low > 0) begin
+        @(negedge core_clk);
+        if (ctl_bvalid !== 1'b0 || ctl_rvalid !== 1'b0)
+          fail($sformatf("ctl_bvalid %0b ctl_rvalid %0b after ctrl_rst_n rose, before R",
+                         ctl_bvalid, ctl_rvalid));
+      end
+
+      // first access after R, write and read back
+      write_and_read(ADDR_CTRL, 32'h4001, ADDR_CTRL, data);
+      if (model.read_edge != model.ctrl_base + 4)
+        fail($sformatf("first read after the control reset (R at edge %0d) handled at edge %0d",
+                       model.ctrl_base, model.read_edge));
+      if (data !== 32'h0)
+        fail($sformatf("CTRL read beside the first write after the control reset gives %08h", data));
+      expect_reg(ADDR_CTRL, 32'h4001);
+      expect_reg(ADDR_CONFIG, config_word);
+    end
+    readback(0, 6);
+  endtask
+
   // Soft reset with bundles in flight, after an error, and with nothing in flight.
   task automatic test_soft_reset();
     logic [31:0] data;
@@ -1870,19 +1962,20 @@ module rrx_tb;
                      rrx_pkg::NEAR, rrx_pkg::WDELAY, model.near, model.wdelay));
     $display("INFO test %s seed %0d period %0.3f ns ALU_LATENCY %0d", test_name, seed, period_ns, ALU_LATENCY);
     case (test_name)
-      "workload":      test_workload();
-      "hazards":       test_hazards();
-      "pv_chain":      test_pv_chain();
-      "bursts":        test_bursts();
-      "reject":        test_reject();
-      "result_errors": test_result_errors();
-      "core_reset":    test_core_reset();
-      "ctrl_reset":    test_ctrl_reset();
-      "soft_reset":    test_soft_reset();
-      "run_stop":      test_run_stop();
-      "error_parity":  test_error_parity();
-      "random":        test_random();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":             test_workload();
+      "hazards":              test_hazards();
+      "pv_chain":             test_pv_chain();
+      "bursts":               test_bursts();
+      "reject":               test_reject();
+      "result_errors":        test_result_errors();
+      "core_reset":           test_core_reset();
+      "ctrl_reset":           test_ctrl_reset();
+      "ctrl_reset_responses": test_ctrl_reset_responses();
+      "soft_reset":           test_soft_reset();
+      "run_stop":             test_run_stop();
+      "error_parity":         test_error_parity();
+      "random":               test_random();
+      default:                fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
     finish_run();
