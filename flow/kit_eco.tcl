@@ -93,8 +93,6 @@ set frozen_shapes [frozen_shapes]
 remove_fillers
 estimate_parasitics -placement
 read_parasitics $start_spef
-report_stage ${stage}_start
-report_clock_tree ${stage}_start
 set banned_before [llength [banned_instances]]
 utl::info FLW 81 "round $round of $rounds: $banned_before instances of banned cells at the start"
 
@@ -104,18 +102,6 @@ keep_through_nets
 set_routing_layers -signal M2-$max_route_layer -clock $clock_route_layers
 set_global_routing_layer_adjustment M2-$max_route_layer $route_adjustment
 global_route -start_incremental -allow_congestion
-
-# CLOCK HEADS
-# The update moves the lane's registers' clock (12.9 ps later at the lane's
-# latest register, run kit-eco-3), so a level with its own routed
-# correction (flow/rrx_top/cts.tcl) brings its clock heads to the goal of
-# the lane's ECO views in the first round. It adds delay only.
-if {$round == 1 && [file exists flow/$design/cts.tcl]} {
-  source flow/$design/cts.tcl
-  if {[info procs clock_tree_correct] ne ""} {
-    clock_tree_correct
-  }
-}
 
 # BANNED CELLS
 # Allowed masters are those that the updated Liberty still holds.
@@ -281,6 +267,34 @@ foreach inst [banned_instances] {
     [expr {$x + [$twin_master getWidth]}] $y $orient [list A $inner Y $output]
 }
 utl::info FLW 84 "$swapped banned cells swapped for another Vt, $split replaced by a twin and an inverter, $nested nested gates split in two"
+
+# The replaced cells leave the estimator with nets to update, which
+# repair_design refuses (EST-0104, run kit-e8's second try), and read before
+# the replacement the start SPEF names pins that are gone (FLW-0053, its
+# third try). Their first round therefore times every net on placement
+# estimates; the rounds after it time the round before's extraction.
+if {$swapped + $split + $nested} {
+  estimate_parasitics -placement
+}
+
+# The timer crashes on a cell that the updated Liberty lacks (signal 11 in
+# sta::Properties::getProperty under report_clock_tree, run kit-e8's first
+# try with 1,880 nested gates in the lane), so the round's start is reported
+# once every banned cell has given way.
+report_stage ${stage}_start
+report_clock_tree ${stage}_start
+
+# CLOCK HEADS
+# The update moves the lane's registers' clock (12.9 ps later at the lane's
+# latest register, run kit-eco-3), so a level with its own routed
+# correction (flow/rrx_top/cts.tcl) brings its clock heads to the goal of
+# the lane's ECO views in the first round. It adds delay only.
+if {$round == 1 && [file exists flow/$design/cts.tcl]} {
+  source flow/$design/cts.tcl
+  if {[info procs clock_tree_correct] ne ""} {
+    clock_tree_correct
+  }
+}
 
 # REPAIR
 # Setup repair keeps every buffer, as in the routing stage: a removal during
