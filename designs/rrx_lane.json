@@ -46,7 +46,6 @@
       "+test=result_errors",
       "+test=core_reset",
       "+test=ctrl_reset",
-      "+test=ctrl_reset_responses",
       "+test=soft_reset",
       "+test=run_stop",
       "+test=error_parity",

@@ -294,7 +294,7 @@ These cases were found by reading the plan after the review.
        identical one for the top's logic make every part take reset at the
        same edge. The ready outputs, and the control port's response valids,
        are gated by the asynchronous stage and fall at once.
-     - bench runs ``core_reset`` and ``ctrl_reset_responses``
+     - bench runs ``core_reset`` and ``ctrl_reset``
    * - b
      - The soft reset did not reach the lanes, so a lane's result error could
        not be cleared, and a soft reset in mid-traffic was undefined.
@@ -309,8 +309,8 @@ These cases were found by reading the plan after the review.
      - serious
      - Results are captured straight into the result buffers, and WDELAY and
        NEAR follow from ALU_LATENCY for 2 to 7.
-     - the latency sweep, all thirteen bench runs rebuilt at ALU_LATENCY 2
-       to 7 (``make test-latency``, 78 runs, in CI)
+     - the latency sweep, all twelve bench runs rebuilt at ALU_LATENCY 2
+       to 7 (``make test-latency``, 72 runs, in CI)
    * - d
      - The error state after a reset of one domain alone had conflicting
        definitions.

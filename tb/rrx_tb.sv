@@ -1962,20 +1962,22 @@ module rrx_tb;
                      rrx_pkg::NEAR, rrx_pkg::WDELAY, model.near, model.wdelay));
     $display("INFO test %s seed %0d period %0.3f ns ALU_LATENCY %0d", test_name, seed, period_ns, ALU_LATENCY);
     case (test_name)
-      "workload":             test_workload();
-      "hazards":              test_hazards();
-      "pv_chain":             test_pv_chain();
-      "bursts":               test_bursts();
-      "reject":               test_reject();
-      "result_errors":        test_result_errors();
-      "core_reset":           test_core_reset();
-      "ctrl_reset":           test_ctrl_reset();
-      "ctrl_reset_responses": test_ctrl_reset_responses();
-      "soft_reset":           test_soft_reset();
-      "run_stop":             test_run_stop();
-      "error_parity":         test_error_parity();
-      "random":               test_random();
-      default:                fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "hazards":       test_hazards();
+      "pv_chain":      test_pv_chain();
+      "bursts":        test_bursts();
+      "reject":        test_reject();
+      "result_errors": test_result_errors();
+      "core_reset":    test_core_reset();
+      "ctrl_reset": begin
+        test_ctrl_reset();
+        test_ctrl_reset_responses();
+      end
+      "soft_reset":    test_soft_reset();
+      "run_stop":      test_run_stop();
+      "error_parity":  test_error_parity();
+      "random":        test_random();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
     finish_run();

@@ -5,7 +5,7 @@
 # default. Every run of the bench must pass at every latency.
 LATENCIES := 2 3 4 5 6 7
 LATENCY_RUNS := workload hazards pv_chain bursts reject result_errors core_reset \
-	ctrl_reset ctrl_reset_responses soft_reset run_stop error_parity random
+	ctrl_reset soft_reset run_stop error_parity random
 BENCH_RTL := $(filter-out rtl/rrx_pkg.sv,$(shell sed -n 's/^ *"\(rtl\/[^"]*\)".*/\1/p' designs/rrx_top.json))
 LANE_RUNS := windows lane_reset
 LANE_RTL := $(filter-out rtl/rrx_pkg.sv,$(shell sed -n '1,/\]/s/^ *"\(rtl\/[^"]*\)".*/\1/p' designs/rrx_lane.json))

@@ -82,7 +82,7 @@ kit-e5.
 The lane's clock tree and the top's trunk are described in `doc/plan.rst`
 (Clock trees as built). The benches cover 100% of the RTL's lines and branches
 at both levels, and coverage runs in CI. ALU latencies from 2 to 7 are all
-tested (`make test-latency`, 78 runs of the top's bench and 12 of the lane's).
+tested (`make test-latency`, 72 runs of the top's bench and 12 of the lane's).
 
 ![Routed lane, run lane-21: SRAMs grey in the south half with the input register strip under them, flip-flops blue, logic green, buffers yellow, clock gates red](doc/lane_routed.png)
 
