@@ -116,26 +116,24 @@ netlists in simulation.
 What the kit-update ECO changed
 -------------------------------
 
-The frozen lane holds no instance of a banned cell, since the flow keeps
-them out through ``dont_use`` from synthesis on, so the lane's ECO swaps
-nothing. On run lane-21 (run kit-e6, ``runs/signoff-9.rst``) the update's
-12% more wire capacitance on M2 to M7 takes the lane's setup slack in the
-flow's own timing from +26.3 ps to -15.6 ps on the ECO's first extraction;
-three rounds of repair and incremental routing bring it to +23.6 ps with
-hold at +8.2 ps, and sign-off reads +23.2 ps and +8.2 ps. The lane's mean
-clock arrival moves from 288.7 to 299.3 ps at SS and from 193.1 to 201.0 ps
-at FF, and its skew from 56.0 to 64.3 ps. The top's ECO was last made on
-run top-21 (run kit-e5, ``runs/signoff-8.rst``), on the lanes of run
-lane-20: it swaps nothing either; the update moves the lane pins from 388.6
-to 397.4 ps to 419.6 to 451.8 ps on the routed trunk, and three rounds take
-setup from -26.4 ps to -0.5 ps with hold at +8.2 ps in the ECO's own
-timing, leaving six slew pins on the broadcast nets; its sign-off reads
-SIGNOFF FAIL at ``rrx_top-eco`` on those pins and on 2.6 ps of setup at
-lane 6's ``rslt_`` inputs. Run top-22, the top on run lane-21's views,
-signs off (``runs/signoff-10.rst``); its kit-update ECO was started and
-stopped by the machine's out-of-memory killer in its first round, so the ECO top has no hand-off views of this lane. ``make
-handoff-frozen`` and the ECO lane's hand-off were built from lane-21,
-top-22 and kit-e6 (12, 8 and 12 files).
+The kit update bans SLVT cells below x1 (the xp5 filler included) and every
+inverting AND-OR gate of four or more inputs in every Vt. The frozen flow
+keeps the wide AOI and OAI gates and the small SLVT cells out through
+``dont_use``, but places the nested A2O1A1I, A2O1A1O1I and O2A1O1I gates
+(1,880 in the lane, 121 at the top) and fills with the SLVT xp5 filler. The
+ECO splits each nested gate into an AO21 or OA21 and a NAND2, NOR2 or AOI21
+of the same Vt, fills with the R and L fillers alone, and repairs timing
+under the update's 12% more wire capacitance on M2 to M7.
+
+No ECO build under this ban is signed off yet. The last ECO sign-offs were
+made under a narrower ban that left the nested gates and the SLVT filler in
+place: the lane's (run kit-e6 on lane-21, ``runs/signoff-9.rst``) read
+SIGNOFF PASS at +23.2 ps of setup and +8.2 ps of hold, with the lane's mean
+clock arrival 10.6 ps later at SS and its skew 64.3 ps; the top's (run
+kit-e5 on top-21, ``runs/signoff-8.rst``) read SIGNOFF FAIL on six slew
+pins of the broadcast nets and 2.6 ps of setup at lane 6's ``rslt_``
+inputs. The lane pins' clock arrival moved from about 390 ps to 420 to
+450 ps on the routed trunk.
 
 Hand-off views
 --------------

@@ -164,6 +164,15 @@ top-22  repair round 1  -17.9    -73.0    +5.8 n/a      0   n/a        signoff-1
 top-22  repair round 2  -0.1     -0.1     +5.8 n/a      0   n/a        signoff-10.rst
 top-22  routed repair   +11.7    0.0      +5.8 n/a      0   2,079.4    signoff-10.rst
 top-22  sign-off        +11.7    n/a      +5.8 0        0   2,011.5    signoff-10.rst
+lane-22 placed          +11.1    0.0      n/a  n/a      n/a 3,694.8    signoff-11.rst
+lane-22 clock tree      +1.4     0.0      +8.9 n/a      n/a 4,079.3    signoff-11.rst
+lane-22 global route    -17.0    -537.6   +7.5 0        n/a 4,100.1    signoff-11.rst
+lane-22 detailed route  -18.2    -103.9   -5.1 n/a      0   4,100.1    signoff-11.rst
+lane-22 routed repair   +26.3    0.0      +7.8 n/a      0   4,101.2    signoff-11.rst
+lane-22 sign-off        +26.0    n/a      +7.8 0        0   4,023.0    signoff-11.rst
+top-23  placed          +1.4     0.0      n/a  n/a      n/a 1,752.3    signoff-11.rst
+top-23  clock tree      -33.1    -33.1    +7.6 n/a      n/a 1,910.1    signoff-11.rst
+top-23  global route    -24.5    -140.6   +7.2 0        n/a 2,086.6    signoff-11.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -209,6 +218,10 @@ figure. Kit-e4's rows are the flow's own timing at the end of each round,
 on that round's extraction. Top-21's detailed-route row is the repair
 stage's first timing on the routed SPEF; its repair was stopped in its
 second round.
+
+Runs lane-22 and top-23 were made by make from an empty build folder after
+the control-port mend (``signoff-11.rst``); lane-22 has lane-21's inputs and
+repeats its figures.
 
 Runs lane-21, kit-e6 and top-22 were made by make from an empty build folder
 on the 669-row lane (``signoff-9.rst``). Top-22's detailed-route row is the

@@ -16,31 +16,42 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 
 ## Status
 
-Both levels read **SIGNOFF PASS**. Closure is not complete: two of the
-project's own checks (flat timing and the clock window) fail, and the top's
-kit-update ECO has no passing sign-off yet.
+The design is **not signed off** at its current RTL. The lane reads
+**SIGNOFF PASS**; the top's control port was mended after its last sign-off,
+and the kit-update ECO of neither level has a passing sign-off under the
+kit update's full ban.
 
-The lane signs off on its own. Run lane-21, made by make from an empty
-build folder on the 669-row outline, reads **SIGNOFF PASS** at `rrx_lane`
-(28 checks passed, the locked limits compared; setup +26.0 ps at SS, hold
-+7.8 ps at FF, drop 0.35%; `runs/signoff-9.rst`), and the project's
-floorplan check reads 48.51% utilization, inside its 47.5% to 50% window.
-The kit-update ECO of that lane (run kit-e6) reads **SIGNOFF PASS** at
-`rrx_lane-eco` (29 passed; setup +23.2 ps, hold +8.2 ps, no banned
-instance).
+The lane signs off on its own. Run lane-22, made by make from an empty
+build folder with the inputs of run lane-21, repeats it figure for figure
+and reads **SIGNOFF PASS** at `rrx_lane` (28 checks passed, the locked
+limits compared; setup +26.0 ps at SS, hold +7.8 ps at FF, drop 0.35%;
+`runs/signoff-11.rst`). The project's floorplan check reads 48.51%
+utilization, inside its 47.5% to 50% window.
 
-The top, run top-22 on lane-21's views, reads **SIGNOFF PASS** at
-`rrx_top` (`make signoff-top`, `runs/signoff-10.rst`): setup +11.7 ps at
-SS, hold +5.8 ps at FF, no pin over the slew limit, drop 1.35%, clock skew
-37.3 ps and port skew 20.4 ps, DRC and LVS clean. Its routed repair had
-stopped on router markers in every earlier try; those markers lay in the
-router's model of the session after a restart on DRT-1231, not in the
-database, and the top's repair now checks the written database in a
-fresh router session before it goes on (`flow/rrx_top/route_check.tcl`,
-`make test-route-check`). On the same runs the project's floorplan, SLVT,
-scan-flush, X and IR-spread checks pass.
+The top's figures below are those of run top-22 (`runs/signoff-10.rst`),
+laid out at commit `65b36aa` from the RTL before the control-port mend:
+**SIGNOFF PASS** at `rrx_top`, setup +11.7 ps at SS, hold +5.8 ps at FF, no
+pin over the slew limit, drop 1.35%, clock skew 37.3 ps and port skew
+20.4 ps, DRC and LVS clean. The mend (commit `7c6a81e`) makes `ctl_bvalid`
+and `ctl_rvalid` fall with `ctrl_rst_n`, as the AMBA AXI and ACE Protocol
+Specification, A3.1.2, asks of a slave in reset. Run top-23, the top with
+the mended RTL on lane-22's views and a 12 ps hold margin in its routed
+repair, has been placed and routed globally without overflow (setup
+-24.5 ps and hold +7.2 ps at global route) and has no routed repair or
+sign-off yet.
 
-Open, each with its row in `signoff/pending`:
+The kit update now bans every inverting AND-OR gate of four or more inputs
+in every Vt, the nested A2O1A1I, A2O1A1O1I and O2A1O1I included, and the
+SLVT xp5 filler (`runs/kit-update.rst`). The frozen layouts hold 1,880
+nested gates in the lane and 121 at the top, which the ECO splits into an
+AO21 or OA21 and a NAND2, NOR2 or AOI21 of the same Vt; the ECO fills with
+the R and L fillers only, and `make check-banned` reads the placed DEF,
+fillers included. The ECO lane's last sign-off, run kit-e6 (SIGNOFF PASS at
+`rrx_lane-eco`, setup +23.2 ps), was made under the narrower ban and keeps
+those gates and the SLVT filler, so it does not meet the requirement. Run
+kit-e8, the ECO of lane-22 under the full ban, has no sign-off yet.
+
+Open, each with its row in `signoff/pending` where a figure exists:
 
 - The clock insertion cap: `core_clk` sinks reach 747.1 ps against 595 ps
   and spread over 126.1 ps against a 100 ps window, and `ctrl_clk` reaches
@@ -48,18 +59,22 @@ Open, each with its row in `signoff/pending`:
   Two trunk designs were built; a third, with wide wires on M6 and M7, is
   not.
 - Flat timing across the levels: setup passes at SS (+0.6 ps), hold misses
-  by 1.7 ps at FF at lane 1's result buffer through `rslt_`, about 7 ps
-  worse than the top's sign-off reads on the lane's views.
-- The top's kit-update ECO: its last sign-off is that of run kit-e5 on the
-  older top-21 (SIGNOFF FAIL at `rrx_top-eco` on six slew pins and 2.6 ps
-  of setup). The ECO of top-22 was started and stopped by the machine's
-  out-of-memory killer in its first round's route (`runs/signoff-10.rst`).
+  by 1.7 ps at FF at lane 1's result buffer through `rslt_` (runs lane-21
+  and top-22). The top's routed repair now keeps 12 ps of hold instead of
+  8 ps for it; that has not been measured.
+- The top with the mended control port (run top-23): routed repair,
+  sign-off and own checks.
+- The kit-update ECO of both levels under the full ban (run kit-e8 on the
+  lane; none yet on the top), their sign-off, own checks and hand-off.
 
-No `make signoff` from one fresh clone has been run on these builds: the
-runs were made target by target in one build folder, and release 1.0 is
-not made. `runs/signoff.csv` holds the lane's figures of run lane-21, the
-ECO lane's of run kit-e6, the top's of run top-22 and the ECO top's of run
-kit-e5.
+No `make signoff` from one fresh clone has been run on these builds, and
+release 1.0 is not made. `runs/signoff.csv` holds the lane's figures of run
+lane-22 (equal to lane-21's), the ECO lane's of run kit-e6, the top's of run
+top-22 and the ECO top's of run kit-e5.
+
+In the table, the top's figures and the checks across both levels come from
+run top-22 at commit `65b36aa`, before the control-port mend, on run
+lane-21, which lane-22 repeats.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
@@ -75,7 +90,7 @@ kit-e5.
 | static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.35%; top 1.35% | lane-21, top-22 |
 | DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-21, top-22 |
 | power | lane 36.2 mW, top 297.5 mW on the workload | lane-21, top-22 |
-| kit update | the update costs the frozen lane 41.9 ps of setup in the flow's timing (to -15.6 ps) and about 10 ps of mean clock arrival; the ECO lane signs off at +23.2 ps | kit-e6 |
+| kit update | under the narrower ban the update cost the frozen lane 41.9 ps of setup in the flow's timing (to -15.6 ps) and about 10 ps of mean clock arrival, and the ECO lane signed off at +23.2 ps; under the full ban no ECO build is signed off | kit-e6 |
 
 ![Routed top, run top-22: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
@@ -92,9 +107,12 @@ tested (`make test-latency`, 72 runs of the top's bench and 12 of the lane's).
 
 The RTL and the reference model are frozen at commit `c4ed69b` (Lane:
 work-item index copies and a load-enabled input register). Its two changes
-came from the first clock-tree runs (`runs/lane-clock-tree.rst`). Every
-figure of the routed runs comes from that RTL. A later RTL change needs a
-reason from a report, a review or a failing test. The lane's own bench was
+came from the first clock-tree runs (`runs/lane-clock-tree.rst`). A later RTL
+change needs a reason from a report, a review or a failing test. One has
+been made since: commit `7c6a81e` gates the control port's response valids
+with the control reset synchronizer's asynchronous output, for a reported
+breach of the AXI reset rule. It changes only the top; every routed figure
+up to run top-22 comes from the RTL before it. The lane's own bench was
 added after the freeze, for mutants that the top's bench left alive; it
 changes no RTL.
 
