@@ -202,11 +202,11 @@ Open
 - Run kit-eco-2's slew and setup misses were on lane-16's layout; on
   lane-19 (run kit-eco-3) they did not recur, and the ECO's repair did not
   change (no fanout cap or wire length limit was added).
-- The replacement of banned cells ran only on the planted copy described
-  above, since neither level holds a banned instance.
-- The frozen table keeps logic, ports, pins, pin order and outline. A twin
-  and inverter in place of a gate is not among the changes that ``logic``
-  allows, so a level with banned gates would need them listed under
-  ``except`` with a reason.
-- ``FILLERxp5_ASAP7_75t_SL`` is still used as fill, since the banned list
-  does not hold it (``kit-update.rst``).
+- Under the full ban both levels hold banned instances (1,880 nested
+  gates in the lane, 121 at the top). Their split is run kit-e8
+  (``signoff-11.rst``); it has no sign-off yet.
+- The frozen table keeps logic, ports, pins, pin order and outline. A split
+  gate, or a twin and inverter in place of a gate, is not among the changes
+  that ``logic`` allows, so the ECO's sign-off will need the split gates
+  listed under ``except`` with a reason, in the names that the check
+  prints.
