@@ -103,6 +103,11 @@ the top's own logic, from the issue queue into the swizzle checker's
 ``first_cycle`` (22 stages), in the netlist that synthesis made again for
 the new control registers; the global route's repair brings it to -24.5 ps.
 
+Its detailed route was stopped by hand 20 minutes in, when the machine's
+memory stood at 45 of 47 GB with the ECO lane's route (16 GB), the top's
+route (10 GB) and a CI check's two equivalence sessions (18 GB) side by
+side; make starts it again from the global route.
+
 Not done
 --------
 
