@@ -37,8 +37,8 @@ and `ctl_rvalid` fall with `ctrl_rst_n`, as the AMBA AXI and ACE Protocol
 Specification, A3.1.2, asks of a slave in reset. Run top-23, the top with
 the mended RTL on lane-22's views and a 12 ps hold margin in its routed
 repair, has been placed and routed globally without overflow (setup
--24.5 ps and hold +7.2 ps at global route) and has no routed repair or
-sign-off yet.
+-24.5 ps and hold +7.2 ps at global route); its detailed route, routed
+repair and sign-off are still to run.
 
 The kit update now bans every inverting AND-OR gate of four or more inputs
 in every Vt, the nested A2O1A1I, A2O1A1O1I and O2A1O1I included, and the
