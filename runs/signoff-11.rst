@@ -82,6 +82,24 @@ of setup and -12.1 ps of hold on placement estimates; the repair changed
 4,052 cells and cleared the wires of 6,410 nets. The first round therefore
 repairs on placement estimates, and only the rounds after it on extraction.
 
+Its incremental route stopped twice on ``DRT-1231`` (no access point) at
+register pins next to the changed cells, ``hold_second[477]/D`` and then
+``hold_second[382]/SI``, each time clearing that net and routing again
+(``FLW-0059``). The third route ended at 1,429 markers, unchanged over its
+last iterations, and the round stopped on ``FLW-0051``::
+
+  [ERROR FLW-0051] 1429 router markers after the repair (reports/9_eco_1.drc.rpt)
+
+The markers lie mostly on M2 (1,114; 178 on M3, 59 on M4), as end-of-line
+keep-out (858), metal spacing (189), shorts (179, one of them with a split
+gate's inner net ``kit1_nested_199``) and end-of-line spacing (125). The
+top's repair showed markers of this kind after a DRT-1231 restart that a
+fresh router session did not find in the written database (run top-22,
+``signoff-10.rst``); the kit-update ECO has no such route check, and its
+round writes no database when markers are left, so whether these 1,429 are
+in the layout was not settled. Run kit-e8 has no first-round database and
+no sign-off.
+
 Top, run top-23
 ---------------
 
@@ -112,7 +130,9 @@ Not done
 --------
 
 * No sign-off of the top with the mended control registers, of the ECO lane
-  with the split gates or of the ECO top.
+  with the split gates or of the ECO top. Run kit-e8's first round stopped
+  on 1,429 router markers; the fresh-session route check of the top's
+  repair is not wired into the kit-update ECO.
 * The frozen flow still places the nested gates and the SLVT xp5 filler, and
   its platform file's comment says that the cells which the update bans are
   kept out from synthesis on, which no longer holds for the nested gates.

@@ -49,7 +49,9 @@ the R and L fillers only, and `make check-banned` reads the placed DEF,
 fillers included. The ECO lane's last sign-off, run kit-e6 (SIGNOFF PASS at
 `rrx_lane-eco`, setup +23.2 ps), was made under the narrower ban and keeps
 those gates and the SLVT filler, so it does not meet the requirement. Run
-kit-e8, the ECO of lane-22 under the full ban, has no sign-off yet.
+kit-e8, the ECO of lane-22 under the full ban, split the 1,880 gates and
+stopped in its first round's route on 1,429 router markers after two
+DRT-1231 restarts; it has no database or sign-off yet.
 
 Open, each with its row in `signoff/pending` where a figure exists:
 
