@@ -58,7 +58,7 @@ test-eco-markers: build/rrx_lane/8_route.odb
 		$(OPENROAD) flow/eco.tcl > build/rrx_lane/eco_markers.log 2>&1
 	grep "ERROR FLW-0051" build/rrx_lane/eco_markers.log
 
-# The top's route check (flow/rrx_top/route_check.tcl) must fail on a
+# The route check of the routed repairs (flow/route_check.tcl) must fail on a
 # routed lane spoiled by tests/cases/route_check_spoil.tcl: one net without
 # its wires, and one cell moved onto other nets' wires.
 ROUTE_CHECK_ENV = ROUTE_CHECK_THREADS=4 ROUTE_CHECK_SIGNAL_LAYERS=M2-M5 ROUTE_CHECK_CLOCK_LAYERS=M4-M5
@@ -69,7 +69,7 @@ test-route-check: build/rrx_lane/8_route.odb
 			$(OPENROAD) tests/cases/route_check_spoil.tcl > build/rrx_lane/route_check/$$spoil.spoil.log 2>&1 || exit 1; \
 		! $(ROUTE_CHECK_ENV) ROUTE_CHECK_DB=build/rrx_lane/route_check/$$spoil.odb \
 			ROUTE_CHECK_REPORT=build/rrx_lane/route_check/$$spoil.rpt \
-			$(OPENROAD) flow/rrx_top/route_check.tcl > build/rrx_lane/route_check/$$spoil.log 2>&1 || exit 1; \
+			$(OPENROAD) flow/route_check.tcl > build/rrx_lane/route_check/$$spoil.log 2>&1 || exit 1; \
 		grep -H "ERROR FLW-0103" build/rrx_lane/route_check/$$spoil.log || exit 1; \
 	done
 
@@ -137,10 +137,12 @@ build/%/8_route.stamp: build/%/7_groute.odb FORCE
 build/%/8_route.odb: build/%/8_route.stamp
 	$(call run,$(OPENROAD) flow/detail_route.tcl,8_route)
 
-# The last violations are mended on the routed database.
+# The last violations are mended on the routed database. A level's own
+# repair script (flow/LEVEL/eco.tcl) sources the shared route wrappers
+# (flow/eco_room.tcl), which run the route check (flow/route_check.tcl).
 build/%/9_eco.stamp: build/%/8_route.odb FORCE
 	@flow/stamp.sh $@ build/$*/8_route.stamp flow/eco.tcl flow/eco_round.tcl $(wildcard flow/$*/cts.tcl) $(wildcard flow/$*/eco.tcl) \
-		$(wildcard flow/$*/route_check.tcl) \
+		$(if $(wildcard flow/$*/eco.tcl),flow/eco_room.tcl flow/route_check.tcl) \
 		$(call stage_inputs,$*)
 
 build/%/9_eco.odb: build/%/9_eco.stamp

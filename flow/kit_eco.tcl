@@ -1,5 +1,10 @@
 source flow/common.tcl
 source flow/eco_round.tcl
+# Free sites beside the cells that a round adds or changes, and the route
+# check in a fresh session where the route leaves markers (run kit-e8's
+# first round: 4,052 cells changed among locked ones, 1,429 markers after
+# two restarts on DRT-1231, mostly M2 end-of-line and spacing).
+source flow/eco_room.tcl
 
 # The ECO build reads the updated views (flow/kit_update.tcl, named by
 # FLOW_TRIAL) and writes its own folder (FLOW_BUILD); the frozen build is

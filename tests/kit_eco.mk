@@ -7,8 +7,8 @@
 .PHONY: eco-lane eco-top signoff-eco-lane signoff-eco-top own-signoff-checks-eco handoff handoff-frozen handoff-eco
 
 ECO_THREADS ?= 4
-ECO_INPUTS = flow/kit_update.tcl flow/eco_round.tcl flow/platform.tcl flow/common.tcl $(KIT_UPDATE)/banned_cells.txt \
-	$(wildcard flow/$*/cts.tcl) $(wildcard flow/$*/eco.tcl) $(wildcard flow/$*/route_check.tcl)
+ECO_INPUTS = flow/kit_update.tcl flow/eco_round.tcl flow/eco_room.tcl flow/route_check.tcl flow/platform.tcl flow/common.tcl \
+	$(KIT_UPDATE)/banned_cells.txt $(wildcard flow/$*/cts.tcl) $(wildcard flow/$*/eco.tcl)
 
 eco_settings = BLOCK=$* FLOW_TRIAL=flow/kit_update.tcl FLOW_BUILD=build/eco/$* ECO_THREADS=$(ECO_THREADS) ECO_ROUNDS=3
 eco_run = start=$$(date +%s); $(eco_settings) $(1) > build/eco/$*/$(2).log 2>&1 || { tail -40 build/eco/$*/$(2).log; exit 1; }; \

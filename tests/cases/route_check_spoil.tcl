@@ -1,5 +1,5 @@
 # Spoils the routed lane in two ways for the route check
-# (flow/rrx_top/route_check.tcl), which must fail on each:
+# (flow/route_check.tcl), which must fail on each:
 #   SPOIL=bare   the wires of one routed signal net are removed;
 #   SPOIL=moved  one routed cell in the core's middle moves four sites, so
 #                that its pins sit on other nets' wires.

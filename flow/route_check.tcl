@@ -10,8 +10,8 @@
 #
 # Inputs (environment): ROUTE_CHECK_DB, ROUTE_CHECK_REPORT,
 # ROUTE_CHECK_THREADS, ROUTE_CHECK_SIGNAL_LAYERS, ROUTE_CHECK_CLOCK_LAYERS.
-# Called by the top's routed repair (flow/rrx_top/eco.tcl) and by
-# make test-route-check on a spoiled database.
+# Called by the route of a routed repair or kit-update ECO round
+# (flow/eco_room.tcl) and by make test-route-check on a spoiled database.
 foreach name {ROUTE_CHECK_DB ROUTE_CHECK_REPORT ROUTE_CHECK_THREADS
               ROUTE_CHECK_SIGNAL_LAYERS ROUTE_CHECK_CLOCK_LAYERS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
