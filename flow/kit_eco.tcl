@@ -339,6 +339,29 @@ fix_hold_at_endpoints $eco_hold_margin ${prefix}_hold
 
 eco_legalise $snapshot
 set cleared [eco_clear_wires $snapshot]
+
+# WHOLE SIGNAL ROUTE AFTER A REPLACEMENT
+# A round that replaces banned cells changes cells all over the level (the
+# lane's 1,880 nested gates: 4,052 cells and 8,495 nets). Routed
+# incrementally, each try of run kit-e8's first round stopped in the
+# router's third iteration on DRT-1231 at a register pin whose net had
+# kept its wires (hold_second[477]/D, then hold_second[382]/SI or
+# stage_word[1009]/SI), some 40 minutes in, and the route after two such
+# restarts ended with 1,429 markers that its last eight iterations did not
+# change. The full route of the same layout (the routing stage) met no such
+# pin. Such a round therefore clears the wires of every signal net and
+# routes them on their guides, the incremental global route's for the
+# changed nets and the frozen route's for the rest; clock nets keep theirs.
+if {$swapped + $split + $nested} {
+  set whole 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend cleared $net
+    incr whole
+  }
+  utl::info FLW 105 "the round replaced banned cells: the wires of $whole more signal nets cleared, so that every signal net is routed anew"
+}
 global_route -end_incremental -allow_congestion
 eco_route $build/reports/$stage.drc.rpt $cleared
 
