@@ -350,8 +350,15 @@ set cleared [eco_clear_wires $snapshot]
 # restarts ended with 1,429 markers that its last eight iterations did not
 # change. The full route of the same layout (the routing stage) met no such
 # pin. Such a round therefore clears the wires of every signal net and
-# routes them on their guides, the incremental global route's for the
-# changed nets and the frozen route's for the rest; clock nets keep theirs.
+# routes them anew; clock nets keep theirs.
+# The incremental global route of the 8,495 changed nets among the frozen
+# routes detoured them: on run kit-e9's first try, net9389 (a BUFx2 to 11
+# loads, 12.9 fF on the frozen layout) got guides over a box of 90 by
+# 86 um around pins that span 36 by 16 um, 56.2 fF once routed, and setup
+# fell to -298.7 ps at SS; 184 nets carried over 30 fF against 51 before.
+# Such a round therefore routes every net globally anew, with the routing
+# stage's settings (flow/global_route.tcl), before the detailed route.
+global_route -end_incremental -allow_congestion
 if {$swapped + $split + $nested} {
   set whole 0
   foreach net [$block getNets] {
@@ -361,8 +368,17 @@ if {$swapped + $split + $nested} {
     incr whole
   }
   utl::info FLW 105 "the round replaced banned cells: the wires of $whole more signal nets cleared, so that every signal net is routed anew"
+  set congestion_args {}
+  if {$route_allow_congestion} {
+    set congestion_args {-allow_congestion}
+  }
+  set critical_args {}
+  if {[info exists route_critical_nets]} {
+    set critical_args [list -critical_nets_percentage $route_critical_nets]
+  }
+  global_route -congestion_report_file $build/reports/$stage.congestion.rpt \
+    -congestion_iterations $route_congestion_iterations -verbose {*}$congestion_args {*}$critical_args
 }
-global_route -end_incremental -allow_congestion
 eco_route $build/reports/$stage.drc.rpt $cleared
 
 # FROZEN SHAPES AND BANNED CELLS
