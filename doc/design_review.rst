@@ -545,6 +545,10 @@ no part in it and read only the requirements and the plan.
        top-22, on lane-21's views, sign-off reads hold +5.8 ps at FF and
        setup +11.7 ps, and flat timing passes setup (+0.6 ps) but reads
        hold -1.7 ps at FF at lane 1's result buffer through ``rslt_``,
-       about 7 ps worse than the views (``runs/signoff-10.rst``).
-     - ``make flat-timing`` at FF (open, -1.7 ps) and sign-off's hold at
-       FF (pass on run top-22)
+       about 7 ps worse than the views (``runs/signoff-10.rst``). On run
+       top-23, repaired with 12 ps of hold margin, sign-off reads hold
+       +10.4 ps at FF and flat timing -2.8 ps at lane 0's result buffer,
+       where the capturing clock comes 73 ps after the lane register that
+       the port's budget is launched against (``runs/signoff-12.rst``).
+     - ``make flat-timing`` at FF (open, -2.8 ps on run top-23) and
+       sign-off's hold at FF (pass on run top-23)

@@ -66,20 +66,20 @@ clock pin                     insertion and skew                          run
 ``rrx_lane`` ``core_clk``     mean 288.7 ps at SS, 228.1 ps at TT,        lane-21
                               193.1 ps at FF; skew 56.0 ps; clock slew
                               36.5 ps
-``rrx_top`` ``core_clk`` to   383.9 to 399.9 ps at SS on the routed       top-22
-the eight lane pins           parasitics (spread 16.0 ps)
-``rrx_top`` ``core_clk``     top registers' mean 679.7 ps at SS,         top-22
-                              556.1 ps at TT, 487.2 ps at FF; port skew
-                              20.4 ps; clock skew 37.3 ps; clock slew
-                              33.1 ps
-``rrx_top`` ``core_clk`` to   621.0 to 747.1 ps at SS (126.1 ps), against top-22
+``rrx_top`` ``core_clk`` to   391.3 to 400.3 ps at SS on the routed       top-23
+the eight lane pins           parasitics (spread 9.0 ps)
+``rrx_top`` ``core_clk``      top registers' mean 689.5 ps at SS,         top-23
+                              563.9 ps at TT, 494.1 ps at FF; port skew
+                              26.3 ps; clock skew 41.2 ps; clock slew
+                              25.8 ps
+``rrx_top`` ``core_clk`` to   630.2 to 754.5 ps at SS (124.3 ps), against top-23
 every sink                    the 595 ps cap and the 100 ps window
-``rrx_top`` ``ctrl_clk``      registers' mean 679.7 ps at SS; up to       top-22
-                              721.3 ps against its 714 ps cap
+``rrx_top`` ``ctrl_clk``      registers' mean 678.7 ps at SS; up to       top-23
+                              720.4 ps against its 714 ps cap
 ============================= =========================================== =========
 
 The top's own core registers are aimed 45 ps after the lanes' mean at SS
-(715.3 ps on run top-22, for the lanes' mean and the trunk), so that the
+(719.4 ps on run top-23, for the lanes' mean and the trunk), so that the
 corners' drift of the lanes' tree against the top's delay cells leaves hold
 at the ``rslt_`` inputs at FF. The 595 ps insertion cap is missed, and the
 shader core must balance the ALUs and the sequencer against the arrivals
@@ -94,8 +94,8 @@ VDD and VSS are on an M8 and M9 mesh fed from bumps every 50 um each way
 ``scripts/bump_sources.tcl``). The lanes take their supplies on M5 straps
 through via stacks from the mesh. The static drop limit of 3% per rail is
 shared as 2.5% in the top and 0.5% in the lanes. Sign-off reads 0.35% in
-the lane (run lane-21) and 1.35% (9.4 mV) at the top (run top-22, on the
-lanes of run lane-21).
+the lane (run lane-21) and 1.35% (9.4 mV) at the top (run top-23, on the
+lanes of run lane-22).
 
 Scan chains
 -----------
@@ -103,8 +103,8 @@ Scan chains
 ============ ============ ============ ====================================
 level        chain        clock        flip-flops (run)
 ============ ============ ============ ====================================
-``rrx_top``  0, 1         ``core_clk`` 444 and 443 (top-22)
-``rrx_top``  2            ``ctrl_clk`` 56 (top-22)
+``rrx_top``  0, 1         ``core_clk`` 444 and 443 (top-23)
+``rrx_top``  2            ``ctrl_clk`` 56 (top-23)
 ``rrx_lane`` 0 to 4       ``core_clk`` 920, 920, 920, 920 and 916 (lane-21)
 ============ ============ ============ ====================================
 

@@ -173,6 +173,11 @@ lane-22 sign-off        +26.0    n/a      +7.8 0        0   4,023.0    signoff-1
 top-23  placed          +1.4     0.0      n/a  n/a      n/a 1,752.3    signoff-11.rst
 top-23  clock tree      -33.1    -33.1    +7.6 n/a      n/a 1,910.1    signoff-11.rst
 top-23  global route    -24.5    -140.6   +7.2 0        n/a 2,086.6    signoff-11.rst
+top-23  detailed route  -75.6    -1,630.0 -40  n/a      0   2,086.6    signoff-12.rst
+top-23  repair round 1  -20.3    -123.9   n/a  n/a      0   n/a        signoff-12.rst
+top-23  routed repair   +6.6     0.0      +11  n/a      0   2,110.0    signoff-12.rst
+top-23  sign-off        +6.6     n/a      +10  0        0   2,042.1    signoff-12.rst
+kit-e9  ECO round 1     -44.2    -483.0   +8.0 n/a      0   4,238.2    signoff-12.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -222,6 +227,11 @@ second round.
 Runs lane-22 and top-23 were made by make from an empty build folder after
 the control-port mend (``signoff-11.rst``); lane-22 has lane-21's inputs and
 repeats its figures.
+Top-23's detailed-route row is the repair stage's first timing on the
+routed SPEF, and its repair rounds give the flow's timing on that round's
+extraction (``signoff-12.rst``). Kit-e9's row is the third try of its first
+round, which split the lane's 1,880 nested gates and routed every net anew;
+its later rounds and sign-off are not in the table.
 
 Runs lane-21, kit-e6 and top-22 were made by make from an empty build folder
 on the 669-row lane (``signoff-9.rst``). Top-22's detailed-route row is the

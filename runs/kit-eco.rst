@@ -203,10 +203,11 @@ Open
   lane-19 (run kit-eco-3) they did not recur, and the ECO's repair did not
   change (no fanout cap or wire length limit was added).
 - Under the full ban both levels hold banned instances (1,880 nested
-  gates in the lane, 121 at the top). Their split is run kit-e8
-  (``signoff-11.rst``); it has no sign-off yet.
-- The frozen table keeps logic, ports, pins, pin order and outline. A split
-  gate, or a twin and inverter in place of a gate, is not among the changes
-  that ``logic`` allows, so the ECO's sign-off will need the split gates
-  listed under ``except`` with a reason, in the names that the check
-  prints.
+  gates in the lane, 121 at the top). Their split in the lane is run
+  kit-e9 (``signoff-12.rst``), whose first round routes every net anew and
+  ends clean at -44.2 ps of setup in the flow's timing; it has no sign-off
+  yet, and the top's split has not run.
+- The frozen table keeps ports, pins, pin order and outline. The item
+  logic is left out: on kit-e9's first-round database it counted 4,069
+  changes, the split gates and every register and SRAM input behind one,
+  which it cannot allow (``signoff-12.rst``). The function rests on equiv.

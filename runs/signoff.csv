@@ -38,20 +38,20 @@ rrx_top,bench_lanes,8
 rrx_top,bench_measure_end_ns,3040.1
 rrx_top,bench_measure_start_ns,1164.1
 rrx_top,bench_operands_per_cycle,96
-rrx_top,cell_area_um2,2011.52
+rrx_top,cell_area_um2,2042.07
 rrx_top,core_area_um2,198837
 rrx_top,die_area_um2,200074
 rrx_top,excepted_endpoints,16
 rrx_top,exceptions,10
-rrx_top,hold_slack_ns,0.005837
+rrx_top,hold_slack_ns,0.010394
 rrx_top,max_delays_ns,7.814
 rrx_top,operands_per_lane_cycle,12
 rrx_top,period_ns,0.938
-rrx_top,power_mw,297.45
-rrx_top,setup_slack_ns,0.011668
-rrx_top,synth_cells,9145
+rrx_top,power_mw,297.515
+rrx_top,setup_slack_ns,0.00657
+rrx_top,synth_cells,9243
 rrx_top,timed_endpoints,18088
-rrx_top,wire_length_um,465227
+rrx_top,wire_length_um,468469
 rrx_top-eco,bench_cycles,4275
 rrx_top-eco,bench_lanes,8
 rrx_top-eco,bench_measure_end_ns,3040.1

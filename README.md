@@ -16,10 +16,10 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 
 ## Status
 
-The design is **not signed off** at its current RTL. The lane reads
-**SIGNOFF PASS**; the top's control port was mended after its last sign-off,
-and the kit-update ECO of neither level has a passing sign-off under the
-kit update's full ban.
+The design is **not signed off**: the frozen build signs off at both
+levels at its current RTL, but the kit-update ECO of neither level has a
+passing sign-off under the kit update's full ban, and the project's flat
+timing and clock checks fail (below).
 
 The lane signs off on its own. Run lane-22, made by make from an empty
 build folder with the inputs of run lane-21, repeats it figure for figure
@@ -28,73 +28,73 @@ limits compared; setup +26.0 ps at SS, hold +7.8 ps at FF, drop 0.35%;
 `runs/signoff-11.rst`). The project's floorplan check reads 48.51%
 utilization, inside its 47.5% to 50% window.
 
-The top's figures below are those of run top-22 (`runs/signoff-10.rst`),
-laid out at commit `65b36aa` from the RTL before the control-port mend:
-**SIGNOFF PASS** at `rrx_top`, setup +11.7 ps at SS, hold +5.8 ps at FF, no
-pin over the slew limit, drop 1.35%, clock skew 37.3 ps and port skew
-20.4 ps, DRC and LVS clean. The mend (commit `7c6a81e`) makes `ctl_bvalid`
-and `ctl_rvalid` fall with `ctrl_rst_n`, as the AMBA AXI and ACE Protocol
-Specification, A3.1.2, asks of a slave in reset. Run top-23, the top with
-the mended RTL on lane-22's views and a 12 ps hold margin in its routed
-repair, has been placed and routed globally without overflow (setup
--24.5 ps and hold +7.2 ps at global route); its detailed route, routed
-repair and sign-off are still to run.
+The top, run top-23, is laid out from the current RTL, with the mended
+control port (commit `7c6a81e`: `ctl_bvalid` and `ctl_rvalid` fall with
+`ctrl_rst_n`, as the AMBA AXI and ACE Protocol Specification, A3.1.2, asks
+of a slave in reset), on lane-22's views, and reads **SIGNOFF PASS** at
+`rrx_top` (29 checks passed; setup +6.6 ps at SS, hold +10.4 ps at FF, no
+pin over the slew limit, drop 1.35%, clock skew 41.2 ps, port skew
+26.3 ps, DRC and LVS clean; `runs/signoff-12.rst`). Its layout was made by
+the flow at commit `46c98dd` up to global route, its detailed route at
+`be107d5` and its routed repair at `90a1ac3`; the commits between them
+change no input of the stages that the top had made by then.
 
-The kit update now bans every inverting AND-OR gate of four or more inputs
+The kit update bans every inverting AND-OR gate of four or more inputs
 in every Vt, the nested A2O1A1I, A2O1A1O1I and O2A1O1I included, and the
 SLVT xp5 filler (`runs/kit-update.rst`). The frozen layouts hold 1,880
 nested gates in the lane and 121 at the top, which the ECO splits into an
 AO21 or OA21 and a NAND2, NOR2 or AOI21 of the same Vt; the ECO fills with
 the R and L fillers only, and `make check-banned` reads the placed DEF,
-fillers included. The ECO lane's last sign-off, run kit-e6 (SIGNOFF PASS at
-`rrx_lane-eco`, setup +23.2 ps), was made under the narrower ban and keeps
-those gates and the SLVT filler, so it does not meet the requirement. Run
-kit-e8, the ECO of lane-22 under the full ban, split the 1,880 gates and
-stopped in its first round's route on 1,429 router markers after two
-DRT-1231 restarts; it has no database or sign-off yet.
+fillers included. A round that splits or swaps cells routes every net
+anew, globally and in detail. Run kit-e9, the lane's ECO on lane-22 under
+the full ban, split the 1,880 gates in its first round and routed clean
+(setup -44.2 ps, hold +8.0 ps after the round); its second and third
+rounds and its sign-off had not ended. The ECO lane's last sign-off, run
+kit-e6 (SIGNOFF PASS at `rrx_lane-eco`, setup +23.2 ps), was made under the
+narrower ban and keeps those gates and the SLVT filler, so it does not meet
+the requirement. No ECO top has been made on top-23.
 
 Open, each with its row in `signoff/pending` where a figure exists:
 
-- The clock insertion cap: `core_clk` sinks reach 747.1 ps against 595 ps
-  and spread over 126.1 ps against a 100 ps window, and `ctrl_clk` reaches
-  721.3 ps against 714 ps (`make clock-check`, runs lane-21 and top-22).
+- Flat timing across the levels (`make flat-timing`, runs lane-22 and
+  top-23): setup passes at SS (+3.5 ps); hold misses by 2.8 ps at FF at
+  lane 0's result buffer through `rslt_`, where the lane's capturing clock
+  comes 73 ps after the lane register that the top's budget for the port
+  is launched against. The 12 ps hold margin of the top's routed repair
+  does not cover it.
+- The clock insertion cap: `core_clk` sinks reach 754.5 ps against 595 ps
+  and spread over 124.3 ps against a 100 ps window, and `ctrl_clk` reaches
+  720.4 ps against 714 ps (`make clock-check`, runs lane-22 and top-23).
   Two trunk designs were built; a third, with wide wires on M6 and M7, is
   not.
-- Flat timing across the levels: setup passes at SS (+0.6 ps), hold misses
-  by 1.7 ps at FF at lane 1's result buffer through `rslt_` (runs lane-21
-  and top-22). The top's routed repair now keeps 12 ps of hold instead of
-  8 ps for it; that has not been measured.
-- The top with the mended control port (run top-23): routed repair,
-  sign-off and own checks.
-- The kit-update ECO of both levels under the full ban (run kit-e8 on the
+- The kit-update ECO of both levels under the full ban (run kit-e9 on the
   lane; none yet on the top), their sign-off, own checks and hand-off.
 
 No `make signoff` from one fresh clone has been run on these builds, and
 release 1.0 is not made. `runs/signoff.csv` holds the lane's figures of run
 lane-22 (equal to lane-21's), the ECO lane's of run kit-e6, the top's of run
-top-22 and the ECO top's of run kit-e5.
+top-23 and the ECO top's of run kit-e5.
 
-In the table, the top's figures and the checks across both levels come from
-run top-22 at commit `65b36aa`, before the control-port mend, on run
-lane-21, which lane-22 repeats.
+In the table, the lane's figures come from run lane-21, which lane-22
+repeats, and the top's and those across both levels from run top-23.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +26.0 ps; top +11.7 ps; flat across the levels +0.6 ps | lane-21, top-22 |
-| hold at SS and FF | lane +7.8 ps at FF; top +5.8 ps at FF, +10.9 ps at SS; flat across the levels -1.7 ps at FF (lane 1's result buffer through `rslt_`) | lane-21, top-22 |
+| core clock 1,066 MHz (938 ps) at SS with 5% OCV, 30 ps setup uncertainty | lane +26.0 ps; top +6.6 ps; flat across the levels +3.5 ps | lane-21, top-23 |
+| hold at SS and FF | lane +7.8 ps at FF; top +10.4 ps at FF, +15.0 ps at SS; flat across the levels -2.8 ps at FF (lane 0's result buffer through `rslt_`) | lane-21, top-23 |
 | throughput 96 operands per cycle with eight lanes (11.9 per lane at least) | 96.00 (12.0 per lane) | bench `workload` |
 | issue to first operand at most 12 cycles | asserted on every bundle of every run; 12 at most seen | bench, all runs |
 | about 215,000 cells, 32 SRAMs | 219,922 cells at the first synthesis (8 x 26,355 + 9,082); 32 SRAMs | synthesis |
 | lane utilization 48% | 48.51% routed (fill left out; window 47.5% to 50%) | lane-21 |
 | top channels 12 um at most | 5 um | top-19 |
-| SLVT at most 35% of cells per level | lane 1.39%, top 2.71% | lane-21, top-22 |
-| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 621.0 to 747.1 ps across the hierarchy (126.1 ps); ctrl_clk up to 721.3 ps; skew at sign-off: lane 56.0 ps, top 37.3 ps | lane-21, top-22 |
-| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.35%; top 1.35% | lane-21, top-22 |
-| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-21, top-22 |
-| power | lane 36.2 mW, top 297.5 mW on the workload | lane-21, top-22 |
-| kit update | under the narrower ban the update cost the frozen lane 41.9 ps of setup in the flow's timing (to -15.6 ps) and about 10 ps of mean clock arrival, and the ECO lane signed off at +23.2 ps; under the full ban no ECO build is signed off | kit-e6 |
+| SLVT at most 35% of cells per level | lane 1.39%, top 2.53% | lane-21, top-23 |
+| insertion delay 595 ps (core), 714 ps (control), skew 100 ps | core_clk 630.2 to 754.5 ps across the hierarchy (124.3 ps); ctrl_clk up to 720.4 ps; skew at sign-off: lane 56.0 ps, top 41.2 ps | lane-21, top-23 |
+| static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.35%; top 1.35% | lane-21, top-23 |
+| DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-21, top-23 |
+| power | lane 36.2 mW, top 297.5 mW on the workload | lane-21, top-23 |
+| kit update | under the narrower ban the update cost the frozen lane 41.9 ps of setup in the flow's timing (to -15.6 ps) and about 10 ps of mean clock arrival, and the ECO lane signed off at +23.2 ps; under the full ban no ECO build is signed off, and the lane's first ECO round ends at -44.2 ps in the flow's timing | kit-e6, kit-e9 |
 
-![Routed top, run top-22: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
+![Routed top, run top-23: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
 The lane's clock tree and the top's trunk are described in `doc/plan.rst`
 (Clock trees as built). The benches cover 100% of the RTL's lines and branches
@@ -113,8 +113,9 @@ came from the first clock-tree runs (`runs/lane-clock-tree.rst`). A later RTL
 change needs a reason from a report, a review or a failing test. One has
 been made since: commit `7c6a81e` gates the control port's response valids
 with the control reset synchronizer's asynchronous output, for a reported
-breach of the AXI reset rule. It changes only the top; every routed figure
-up to run top-22 comes from the RTL before it. The lane's own bench was
+breach of the AXI reset rule. It changes only the top; every routed top up
+to run top-22 comes from the RTL before it, and run top-23 from the RTL
+after it. The lane's own bench was
 added after the freeze, for mutants that the top's bench left alive; it
 changes no RTL.
 
