@@ -102,6 +102,13 @@ Own checks of run top-23
 
 Both misses stay in ``signoff/pending`` with the new figures.
 
+``make handoff-frozen`` wrote the frozen top's hand-off again from top-23
+(8 files with their checksums; the lane's is lane-22's, unchanged).
+``make test-route-check`` shows the route check, now at
+``flow/route_check.tcl``, failing on both spoiled copies of the routed
+lane (``1 nets with two or more pins have no wires``, and ``reads 3
+violations and leaves 3 markers``).
+
 Kit-update ECO of the lane, run kit-e9
 --------------------------------------
 
@@ -145,11 +152,14 @@ round changes                                                   after the round
       um, against 388,031 um at the frozen global route); the
       wires of 27,943 more signal nets cleared; detailed route
       clean in 7 iterations, no DRT-1231 (3,941 s on 8 threads)
+2     on round 1's extraction: setup repair at 89 endpoints (2   setup +5.2 ps, hold
+      buffers, 78 resized: 8 up, 70 Vt); no hold miss; 86 cells  +7.9 ps at FF
+      changed, wires of 247 nets cleared; incremental route      (+15.3 ps at TT)
+      clean in 4 iterations, no DRT-1231 (1,602 s)
 ===== ========================================================= ====================
 
-Round 2 repairs on round 1's extraction; it and round 3 had not ended when
-this record was written, so run kit-e9 has no ECO database and no sign-off
-yet.
+Round 3, which sizes and swaps only, had not ended when this record was
+written, so run kit-e9 has no ECO database, views or sign-off yet.
 
 ECO sign-off configuration
 --------------------------
@@ -168,7 +178,7 @@ netlist, and the macros' places by the ECO itself (``FLW-0085``).
 Not done
 --------
 
-* Rounds 2 and 3 of run kit-e9, its finish, views, GDS and sign-off.
+* Round 3 of run kit-e9, its finish, views, GDS and sign-off.
 * The ECO top under the full ban, its sign-off and own checks, and the
   hand-off of both builds.
 * Flat hold at FF through ``rslt_`` (-2.8 ps) and the clock caps.
