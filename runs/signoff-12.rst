@@ -103,7 +103,7 @@ Own checks of run top-23
 Both misses stay in ``signoff/pending`` with the new figures.
 
 ``make handoff-frozen`` wrote the frozen top's hand-off again from top-23
-(8 files with their checksums; the lane's is lane-22's, unchanged).
+and the lane's from lane-22 (8 and 12 files with their checksums).
 ``make test-route-check`` shows the route check, now at
 ``flow/route_check.tcl``, failing on both spoiled copies of the routed
 lane (``1 nets with two or more pins have no wires``, and ``reads 3
