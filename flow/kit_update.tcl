@@ -12,12 +12,23 @@ set cell_lefs [lmap lef $cell_lefs { string cat $kit_update/lef/ [file tail $lef
 set banned_cells_file $kit_update/banned_cells.txt
 
 # FILLERS
-# The update bans the SLVT xp5 filler, so only the fillers that it keeps
-# are placed.
+# The update bans the SLVT xp5 filler, so a banned filler gives way to the
+# kit's x1 filler of the same Vt where that one is allowed. The placer
+# fills beside each Vt's cells with that Vt's fillers, and with no SLVT
+# filler in the list it stopped on DPL-0050 (No fillers found for SLVTN,
+# run kit-e9's finish).
 set banned_file [open $banned_cells_file]
 set banned_names [lmap line [split [string trim [read $banned_file]] \n] { lindex $line 0 }]
 close $banned_file
-set filler_cells [lmap cell $filler_cells { expr {$cell in $banned_names ? [continue] : $cell} }]
+set filler_cells [lmap cell $filler_cells {
+  if {$cell ni $banned_names} {
+    set cell
+  } elseif {[set wider [regsub {^FILLERxp5_} $cell FILLER_]] ni $banned_names && $wider ne $cell} {
+    set wider
+  } else {
+    continue
+  }
+}]
 if {$filler_cells eq ""} {
   error "no filler cell left after the kit update"
 }
