@@ -179,6 +179,7 @@ top-23  routed repair   +6.6     0.0      +11  n/a      0   2,110.0    signoff-1
 top-23  sign-off        +6.6     n/a      +10  0        0   2,042.1    signoff-12.rst
 kit-e9  ECO round 1     -44.2    -483.0   +8.0 n/a      0   4,238.2    signoff-12.rst
 kit-e9  ECO round 2     +5.2     0.0      +7.9 n/a      0   4,239.7    signoff-12.rst
+kit-e9  ECO round 3     +21.3    0.0      +8.3 n/a      0   4,239.9    signoff-12.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -232,7 +233,7 @@ Top-23's detailed-route row is the repair stage's first timing on the
 routed SPEF, and its repair rounds give the flow's timing on that round's
 extraction (``signoff-12.rst``). Kit-e9's first row is the third try of its first
 round, which split the lane's 1,880 nested gates and routed every net anew;
-its third round and sign-off are not in the table.
+its finish stopped on the filler list, so it has no sign-off row.
 
 Runs lane-21, kit-e6 and top-22 were made by make from an empty build folder
 on the 669-row lane (``signoff-9.rst``). Top-22's detailed-route row is the

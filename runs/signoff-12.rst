@@ -156,10 +156,31 @@ round changes                                                   after the round
       buffers, 78 resized: 8 up, 70 Vt); no hold miss; 86 cells  +7.9 ps at FF
       changed, wires of 247 nets cleared; incremental route      (+15.3 ps at TT)
       clean in 4 iterations, no DRT-1231 (1,602 s)
+3     sizing only: 27 cells resized (8 up, 19 Vt); 28 cells      setup +21.3 ps, hold
+      changed, whose 89 nets had no wires left to clear; route   +8.3 ps at FF
+      clean in 4 iterations (1,479 s); no banned instance at     (+15.6 ps at TT)
+      the start or the end of the round
 ===== ========================================================= ====================
 
-Round 3, which sizes and swaps only, had not ended when this record was
-written, so run kit-e9 has no ECO database, views or sign-off yet.
+The finish stage (``flow/finish.tcl`` with the kit update's settings)
+stopped twice on the filler list:
+
+* ``[ERROR DPL-0050] No fillers found for SLVTN``: the update bans the only
+  SLVT filler in the list (FILLERxp5_ASAP7_75t_SL), and the placer fills
+  beside each Vt's cells with that Vt's fillers. The kit update's settings
+  now put the kit's x1 filler of the same Vt (FILLER_ASAP7_75t_SL, two
+  sites wide and not banned) in its place. The three rounds do not read
+  the filler list, so their outputs' dates were set after that change
+  rather than made again.
+* ``[ERROR DPL-0002] Could not fill gap of 3 sites (0.16x0.27 um) at
+  (14.80, 0.54) um between hold12771 and hold12820``: an SLVT gap of an odd
+  number of sites needs a one-site SLVT filler, which is the banned one.
+
+So run kit-e9 has its three rounds (``9_eco.odb``: setup +21.3 ps, hold
++8.3 ps, no banned instance) but no final database, views, GDS or sign-off.
+The ways left are to keep every SLVT gap an even number of sites when the
+rounds legalise, or to move the lane's SLVT cells (1.3%) to LVT where
+timing allows so that no SLVT gap is left; neither was tried.
 
 ECO sign-off configuration
 --------------------------
@@ -178,7 +199,8 @@ netlist, and the macros' places by the ECO itself (``FLW-0085``).
 Not done
 --------
 
-* Round 3 of run kit-e9, its finish, views, GDS and sign-off.
+* The finish of run kit-e9 (odd SLVT gaps without an allowed one-site
+  SLVT filler), its views, GDS and sign-off.
 * The ECO top under the full ban, its sign-off and own checks, and the
   hand-off of both builds.
 * Flat hold at FF through ``rslt_`` (-2.8 ps) and the clock caps.

@@ -48,9 +48,12 @@ the R and L fillers only, and `make check-banned` reads the placed DEF,
 fillers included. A round that splits or swaps cells routes every net
 anew, globally and in detail. Run kit-e9, the lane's ECO on lane-22 under
 the full ban, split the 1,880 gates in its first round and routed clean
-(setup -44.2 ps, hold +8.0 ps after the round); after its second round
-setup reads +5.2 ps and hold +7.9 ps at FF in the flow's timing, and its
-third round and its sign-off had not ended. The ECO lane's last sign-off, run
+(setup -44.2 ps, hold +8.0 ps after the round); after its third round
+setup reads +21.3 ps and hold +8.3 ps at FF in the flow's timing, with no
+banned instance. Its finish stops on the fill: the update bans the only
+one-site SLVT filler, and the x1 SLVT filler that takes its place cannot
+fill an SLVT gap of an odd number of sites (DPL-0002), so the ECO lane has
+no final database or sign-off yet. The ECO lane's last sign-off, run
 kit-e6 (SIGNOFF PASS at `rrx_lane-eco`, setup +23.2 ps), was made under the
 narrower ban and keeps those gates and the SLVT filler, so it does not meet
 the requirement. No ECO top has been made on top-23.
@@ -93,7 +96,7 @@ repeats, and the top's and those across both levels from run top-23.
 | static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.35%; top 1.35% | lane-21, top-23 |
 | DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-21, top-23 |
 | power | lane 36.2 mW, top 297.5 mW on the workload | lane-21, top-23 |
-| kit update | under the narrower ban the update cost the frozen lane 41.9 ps of setup in the flow's timing (to -15.6 ps) and about 10 ps of mean clock arrival, and the ECO lane signed off at +23.2 ps; under the full ban no ECO build is signed off, and the lane's ECO reads +5.2 ps after its second round in the flow's timing | kit-e6, kit-e9 |
+| kit update | under the narrower ban the update cost the frozen lane 41.9 ps of setup in the flow's timing (to -15.6 ps) and about 10 ps of mean clock arrival, and the ECO lane signed off at +23.2 ps; under the full ban no ECO build is signed off, and the lane's ECO reads +21.3 ps after its three rounds in the flow's timing, its fill not yet done | kit-e6, kit-e9 |
 
 ![Routed top, run top-23: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
