@@ -1,14 +1,24 @@
 # KIT UPDATE ECO
 # Each level's ECO build starts from its frozen routed database in
 # build/LEVEL, which it only reads, and is written to build/eco/LEVEL. The
-# flow's own finish and view scripts serve the ECO build unchanged: they run
-# with flow/kit_update.tcl as their setting file and build/eco/LEVEL as
-# their folder (FLOW_TRIAL and FLOW_BUILD of flow/common.tcl).
+# flow's own finish and view scripts serve the ECO build: they run with
+# flow/kit_update.tcl as their setting file and build/eco/LEVEL as their
+# folder (FLOW_TRIAL and FLOW_BUILD of flow/common.tcl), the finish through
+# flow/kit_finish.tcl, which closes the odd gaps beside SLVT cells first.
 .PHONY: eco-lane eco-top signoff-eco-lane signoff-eco-top own-signoff-checks-eco handoff handoff-frozen handoff-eco
 
-ECO_THREADS ?= 4
-ECO_INPUTS = flow/kit_update.tcl flow/eco_round.tcl flow/eco_room.tcl flow/route_check.tcl flow/platform.tcl flow/common.tcl \
-	$(KIT_UPDATE)/banned_cells.txt $(wildcard flow/$*/cts.tcl) $(wildcard flow/$*/eco.tcl)
+# The kit ECO's record runs took eight threads; the count is pinned so
+# that a rerun repeats them.
+ECO_THREADS ?= 8
+ECO_INPUTS = flow/kit_update.tcl flow/eco_round.tcl flow/eco_room.tcl flow/route_check.tcl \
+	$(KIT_UPDATE_INPUTS) $(wildcard flow/$*/cts.tcl) $(wildcard flow/$*/eco.tcl) $(call stage_inputs,$*)
+
+# The updated views by content (the generator compresses its Liberty files
+# without a writing time, so a rewrite of the same views hashes the same).
+# The shell expands the globs when the stamp is written, after make
+# kit-update.
+KIT_UPDATE_INPUTS = $(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/rcx_patterns.rules \
+	$(KIT_UPDATE)/lib/NLDM/* $(KIT_UPDATE)/lef/*
 
 eco_settings = BLOCK=$* FLOW_TRIAL=flow/kit_update.tcl FLOW_BUILD=build/eco/$* ECO_THREADS=$(ECO_THREADS) ECO_ROUNDS=3
 eco_run = start=$$(date +%s); $(eco_settings) $(1) > build/eco/$*/$(2).log 2>&1 || { tail -40 build/eco/$*/$(2).log; exit 1; }; \
@@ -19,37 +29,63 @@ eco-lane: build/eco/rrx_lane/final.gds build/eco/rrx_lane/abstract.lef
 eco-top: build/eco/rrx_top/final.gds
 
 # STAGES
+# Each stage reruns when the content of its inputs changes, as the frozen
+# stages do (flow/stamp.sh): its stamp hashes the stamp of the stage before
+# and its own scripts.
+#
 # The frozen layout is extracted with the updated rules in a session of its
 # own, since extraction drops the router's patches from the database it
 # reads.
-build/eco/%/start.spef: build/%/final.odb $(KIT_UPDATE)/banned_cells.txt scripts/kit_margin.tcl
+build/eco/%/start.stamp: build/%/final.odb $(KIT_UPDATE)/banned_cells.txt FORCE
+	@flow/stamp.sh $@ build/$*/final.stamp $(KIT_UPDATE_INPUTS) scripts/kit_margin.tcl
+
+build/eco/%/start.spef: build/eco/%/start.stamp
 	@mkdir -p $(@D)
 	BLOCK=$* RULES_NAME=start RULES=$(KIT_UPDATE)/rcx_patterns.rules REPORTS=build/eco/$* \
 		$(OPENROAD) scripts/kit_margin.tcl > build/eco/$*/start.log 2>&1 || { tail -20 build/eco/$*/start.log; exit 1; }
 
 # Three rounds: the first repairs on the frozen extraction and placement
 # estimates for what it changes, each later one on the round before's
-# extraction, as in the repair stage (flow/eco.tcl).
+# extraction, as in the repair stage (flow/eco.tcl). A level above the lane
+# times the lane's ECO views (ECO_BLOCK_STAMPS).
+ECO_BLOCK_STAMPS = $(if $(filter rrx_top,$*),build/eco/rrx_lane/6_abstract.stamp)
+ECO_BLOCK_VIEWS = $(if $(filter rrx_top,$*),build/eco/rrx_lane/abstract.lef)
 .SECONDEXPANSION:
-build/eco/%/9_eco_1.odb: build/eco/%/start.spef flow/kit_eco.tcl flow/%/setup.tcl $$(ECO_INPUTS)
+build/eco/%/9_eco_1.stamp: build/eco/%/start.spef $$(ECO_BLOCK_VIEWS) FORCE
+	@flow/stamp.sh $@ build/eco/$*/start.stamp flow/kit_eco.tcl $(ECO_INPUTS) $(ECO_BLOCK_STAMPS)
+
+build/eco/%/9_eco_1.odb: build/eco/%/9_eco_1.stamp
 	$(call eco_run,ECO_ROUND=1 $(OPENROAD) flow/kit_eco.tcl,9_eco_1)
 
-build/eco/%/9_eco_2.odb: build/eco/%/9_eco_1.odb
+build/eco/%/9_eco_2.stamp: build/eco/%/9_eco_1.odb FORCE
+	@flow/stamp.sh $@ build/eco/$*/9_eco_1.stamp
+
+build/eco/%/9_eco_2.odb: build/eco/%/9_eco_2.stamp
 	$(call eco_run,ECO_ROUND=2 $(OPENROAD) flow/kit_eco.tcl,9_eco_2)
 
-build/eco/%/9_eco.odb: build/eco/%/9_eco_2.odb
+build/eco/%/9_eco.stamp: build/eco/%/9_eco_2.odb FORCE
+	@flow/stamp.sh $@ build/eco/$*/9_eco_2.stamp
+
+build/eco/%/9_eco.odb: build/eco/%/9_eco.stamp
 	$(call eco_run,ECO_ROUND=3 $(OPENROAD) flow/kit_eco.tcl,9_eco)
 
-build/eco/%/final.odb: build/eco/%/9_eco.odb flow/finish.tcl
-	$(call eco_run,$(OPENROAD) flow/finish.tcl,final)
+# The flow's finish, with the odd gaps beside SLVT cells closed first
+# (flow/kit_finish.tcl).
+build/eco/%/final.stamp: build/eco/%/9_eco.odb FORCE
+	@flow/stamp.sh $@ build/eco/$*/9_eco.stamp flow/kit_finish.tcl flow/finish.tcl $(ECO_INPUTS)
 
-build/eco/%/abstract.lef: build/eco/%/final.odb flow/abstract.tcl
+build/eco/%/final.odb: build/eco/%/final.stamp
+	$(call eco_run,$(OPENROAD) flow/kit_finish.tcl,final)
+
+build/eco/%/6_abstract.stamp: build/eco/%/final.odb FORCE
+	@flow/stamp.sh $@ build/eco/$*/final.stamp flow/abstract.tcl
+
+build/eco/%/abstract.lef: build/eco/%/6_abstract.stamp
 	$(call eco_run,CORNER=slow $(OPENROAD) flow/abstract.tcl,abstract_slow)
 	$(call eco_run,CORNER=fast $(OPENROAD) flow/abstract.tcl,abstract_fast)
 	$(call eco_run,CORNER=typical $(OPENROAD) flow/abstract.tcl,abstract_typical)
 
-# The top's ECO reads the lane's ECO views and streams the lane's ECO GDS.
-build/eco/rrx_top/9_eco.odb: build/eco/rrx_lane/abstract.lef
+# The top's ECO streams the lane's ECO GDS.
 build/eco/rrx_top/final.gds: build/eco/rrx_lane/final.gds
 
 build/eco/%/final.gds: build/eco/%/final.odb
