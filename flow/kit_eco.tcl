@@ -186,15 +186,95 @@ set nested_forms {
   O2A1O1I   {OA21 NOR2  {A head B C}}
 }
 
+# A copy of a SPEF without the nets that touch the named instances, whose
+# other nets' couplings to those nets or to those instances' pins are
+# grounded, so that every node that it names is in the database.
+# Names in the SPEF's name map are compared without their escapes.
+proc kept_nets_spef {in out instances} {
+  set replaced_insts {}
+  foreach name $instances {
+    dict set replaced_insts $name 1
+  }
+  set source [open $in]
+  set lines [split [read $source] \n]
+  close $source
+  # Indices of the replaced instances in the name map.
+  set gone {}
+  set in_map 0
+  foreach line $lines {
+    if {$line eq "*NAME_MAP"} {
+      set in_map 1
+      continue
+    }
+    if {$in_map} {
+      if {[string match {\*D_NET *} $line] || [string match {\*PORTS*} $line]} break
+      if {[regexp {^\*(\d+) (.*)$} $line -> index name] &&
+          [dict exists $replaced_insts [string map {\\ {}} $name]]} {
+        dict set gone $index 1
+      }
+    }
+  }
+  if {[dict size $gone] != [dict size $replaced_insts]} {
+    utl::error FLW 106 "[expr {[dict size $replaced_insts] - [dict size $gone]}] replaced cells are not in the name map of $in"
+  }
+  # The nets whose connections name a replaced instance.
+  set dropped {}
+  set net {}
+  foreach line $lines {
+    if {[regexp {^\*D_NET \*(\d+) } $line -> net]} continue
+    if {$net ne "" && [regexp {^\*I \*(\d+):} $line -> inst] && [dict exists $gone $inst]} {
+      dict set dropped $net 1
+    }
+    if {$line eq "*END"} {
+      set net {}
+    }
+  }
+  set sink [open $out w]
+  set net {}
+  set skip 0
+  set grounded 0
+  foreach line $lines {
+    if {[regexp {^\*D_NET \*(\d+) } $line -> net]} {
+      set skip [dict exists $dropped $net]
+    }
+    if {!$skip} {
+      # A coupling capacitance names two nodes. Where one of them belongs
+      # to a dropped net or a replaced cell's pin, the capacitance goes to
+      # ground at the other node.
+      if {[regexp {^(\d+) (\*(\d+):\S+) (\*(\d+):\S+) (\S+)$} $line -> index first first_index second second_index value]} {
+        set first_gone [expr {[dict exists $dropped $first_index] || [dict exists $gone $first_index]}]
+        set second_gone [expr {[dict exists $dropped $second_index] || [dict exists $gone $second_index]}]
+        if {$first_gone || $second_gone} {
+          incr grounded
+          if {!$first_gone} {
+            puts $sink "$index $first $value"
+          } elseif {!$second_gone} {
+            puts $sink "$index $second $value"
+          }
+          continue
+        }
+      }
+      puts $sink $line
+    }
+    if {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $sink
+  utl::info FLW 107 "[dict size $dropped] nets of the replaced cells left to placement estimates, $grounded couplings to them grounded ([file tail $out])"
+}
+
 set swapped 0
 set split 0
 set nested 0
+set replaced {}
 foreach inst [banned_instances] {
   set name [[$inst getMaster] getName]
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
     utl::error FLW 82 "banned cell $name has no Vt suffix"
   }
   set inst_name [$inst getName]
+  lappend replaced $inst_name
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
   set connections {}
@@ -276,10 +356,19 @@ utl::info FLW 84 "$swapped banned cells swapped for another Vt, $split replaced 
 # The replaced cells leave the estimator with nets to update, which
 # repair_design refuses (EST-0104, run kit-e8's second try), and read before
 # the replacement the start SPEF names pins that are gone (FLW-0053, its
-# third try). Their first round therefore times every net on placement
-# estimates; the rounds after it time the round before's extraction.
+# third try). So every net is estimated from placement once the cells have
+# given way, and then the start's extraction is read again for every net
+# that touches no replaced cell (kept_nets_spef). Timed on placement
+# estimates alone, the top's first round of run kit-t1 put the top's
+# registers' clock at 1,269 to 1,349 ps at SS (some 700 ps on the frozen
+# top's extraction) and hold at -341.2 ps at FF, and began to add delay
+# to the clock heads and hold cells against those figures; the lane's
+# shorter tree hid the fault (run kit-e9, hold +8.0 ps after round 1).
 if {$swapped + $split + $nested} {
   estimate_parasitics -placement
+  set kept_spef $build/${stage}_kept.spef
+  kept_nets_spef $start_spef $kept_spef $replaced
+  read_parasitics $kept_spef
 }
 
 # The timer crashes on a cell that the updated Liberty lacks (signal 11 in
