@@ -4,6 +4,20 @@ source flow/platform.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set out build/$design
 
+# TRIALS
+# As in the other stages (flow/common.tcl): FLOW_TRIAL names a Tcl file read
+# after the level's setup, and FLOW_BUILD the folder. The kit-update ECO's
+# sign-off compares its layout with the RTL synthesized this way on the
+# updated Liberty (flow/kit_update.tcl). Neither is set in the flow's own
+# runs.
+if {[info exists ::env(FLOW_TRIAL)]} {
+  source $::env(FLOW_TRIAL)
+}
+if {[info exists ::env(FLOW_BUILD)]} {
+  set out $::env(FLOW_BUILD)
+  file mkdir $out
+}
+
 # LIBRARIES
 # Flops come from the LVT sequential view, and logic from LVT and RVT; SLVT is
 # left to timing repair so that its share stays under the limit.

@@ -2,8 +2,11 @@ include = "signoff/rrx_lane.limits.toml"
 name = "rrx_lane-eco"
 design = "designs/rrx_lane.json"
 
+# The synthesized netlist is the RTL synthesized on the updated Liberty
+# (make build/eco/rrx_lane/1_synth.v): the frozen one holds the banned cells,
+# which the updated Liberty lacks.
 [files]
-synth = "build/rrx_lane/1_synth.v"
+synth = "build/eco/rrx_lane/1_synth.v"
 odb = "build/eco/rrx_lane/final.odb"
 gds = "build/eco/rrx_lane/final.gds"
 

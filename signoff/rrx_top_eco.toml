@@ -7,8 +7,11 @@ design = "designs/rrx_top.json"
 # the two are timed together.
 related_clocks = [["core_clk", "ctrl_clk"]]
 
+# The synthesized netlist is the RTL synthesized on the updated Liberty
+# (make build/eco/rrx_top/1_synth.v): the frozen one holds the banned cells,
+# which the updated Liberty lacks.
 [files]
-synth = "build/rrx_top/1_synth.v"
+synth = "build/eco/rrx_top/1_synth.v"
 odb = "build/eco/rrx_top/final.odb"
 gds = "build/eco/rrx_top/final.gds"
 

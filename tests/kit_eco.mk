@@ -85,6 +85,17 @@ build/eco/%/abstract.lef: build/eco/%/6_abstract.stamp
 	$(call eco_run,CORNER=fast $(OPENROAD) flow/abstract.tcl,abstract_fast)
 	$(call eco_run,CORNER=typical $(OPENROAD) flow/abstract.tcl,abstract_typical)
 
+# SYNTHESIS ON THE UPDATED LIBERTY
+# The RTL synthesized by the flow's synthesis with the updated views, for
+# the sign-off's comparisons and gate simulation: the frozen synthesis
+# holds the banned cells, which the updated Liberty lacks.
+build/eco/%/1_synth.stamp: $(KIT_UPDATE)/banned_cells.txt FORCE
+	@flow/stamp.sh $@ $(call rtl_files,$*) flow/synth.tcl flow/abc.script flow/kit_update.tcl $(KIT_UPDATE_INPUTS) \
+		flow/platform.tcl flow/$*/setup.tcl
+
+build/eco/%/1_synth.v: build/eco/%/1_synth.stamp
+	$(call eco_run,$(YOSYS) -c flow/synth.tcl,1_synth)
+
 # The top's ECO streams the lane's ECO GDS.
 build/eco/rrx_top/final.gds: build/eco/rrx_lane/final.gds
 
@@ -102,10 +113,11 @@ build/eco/%/final.gds: build/eco/%/final.odb
 # project's own checks on the ECO build.
 signoff: signoff-eco-lane signoff-eco-top own-signoff-checks-eco
 
-signoff-eco-lane: build/eco/rrx_lane/final.odb build/eco/rrx_lane/final.gds
+signoff-eco-lane: build/eco/rrx_lane/final.odb build/eco/rrx_lane/final.gds build/eco/rrx_lane/1_synth.v
 	signoff run signoff/rrx_lane_eco.toml -j 8 --record --out build/signoff/rrx_lane_eco
 
-signoff-eco-top: build/eco/rrx_top/final.odb build/eco/rrx_top/final.gds build/eco/rrx_lane/abstract.lef
+signoff-eco-top: build/eco/rrx_top/final.odb build/eco/rrx_top/final.gds build/eco/rrx_lane/abstract.lef \
+	build/eco/rrx_top/1_synth.v
 	signoff run signoff/rrx_top_eco.toml -j 12 --record --out build/signoff/rrx_top_eco
 
 # OWN CHECKS OF THE ECO BUILD
