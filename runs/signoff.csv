@@ -21,18 +21,18 @@ rrx_lane-eco,bench_lanes,8
 rrx_lane-eco,bench_measure_end_ns,3040.1
 rrx_lane-eco,bench_measure_start_ns,1164.1
 rrx_lane-eco,bench_operands_per_cycle,96
-rrx_lane-eco,cell_area_um2,4024.62
+rrx_lane-eco,cell_area_um2,4161.6
 rrx_lane-eco,core_area_um2,20034.8
 rrx_lane-eco,die_area_um2,20350.8
 rrx_lane-eco,excepted_endpoints,0
 rrx_lane-eco,exceptions,2
-rrx_lane-eco,hold_slack_ns,0.008156
+rrx_lane-eco,hold_slack_ns,0.008308
 rrx_lane-eco,period_ns,0.938
-rrx_lane-eco,power_mw,36.6889
-rrx_lane-eco,setup_slack_ns,0.02322
-rrx_lane-eco,synth_cells,26798
+rrx_lane-eco,power_mw,36.9135
+rrx_lane-eco,setup_slack_ns,0.021326
+rrx_lane-eco,synth_cells,28021
 rrx_lane-eco,timed_endpoints,20306
-rrx_lane-eco,wire_length_um,336074
+rrx_lane-eco,wire_length_um,336590
 rrx_top,bench_cycles,4275
 rrx_top,bench_lanes,8
 rrx_top,bench_measure_end_ns,3040.1
