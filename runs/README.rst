@@ -180,6 +180,8 @@ top-23  sign-off        +6.6     n/a      +10  0        0   2,042.1    signoff-1
 kit-e9  ECO round 1     -44.2    -483.0   +8.0 n/a      0   4,238.2    signoff-12.rst
 kit-e9  ECO round 2     +5.2     0.0      +7.9 n/a      0   4,239.7    signoff-12.rst
 kit-e9  ECO round 3     +21.3    0.0      +8.3 n/a      0   4,239.9    signoff-12.rst
+kit-e9  finish          +16.8    0.0      n/a  n/a      0   4,239.9    signoff-13.rst
+kit-e9  sign-off        +21.3    n/a      +8.3 0        0   4,161.6    signoff-13.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
