@@ -120,10 +120,14 @@ The kit update bans SLVT cells below x1 (the xp5 filler included) and every
 inverting AND-OR gate of four or more inputs in every Vt. The frozen flow
 keeps the wide AOI and OAI gates and the small SLVT cells out through
 ``dont_use``, but places the nested A2O1A1I, A2O1A1O1I and O2A1O1I gates
-(1,880 in the lane, 121 at the top) and fills with the SLVT xp5 filler. The
-ECO splits each nested gate into an AO21 or OA21 and a NAND2, NOR2 or AOI21
-of the same Vt, fills with the R and L fillers alone, and repairs timing
-under the update's 12% more wire capacitance on M2 to M7.
+(1,880 in the lane, 124 at the top of run top-23) and fills with the SLVT
+xp5 filler. The ECO splits each nested gate into an AO21 or OA21 and a
+NAND2, NOR2 or AOI21 of the same Vt, and repairs timing under the update's
+12% more wire capacitance on M2 to M7. It fills with the R and L fillers
+and the two-site SLVT filler; a gap of an odd number of sites beside an
+SLVT cell is filled with LVT from a one-site LVT filler at its end, and
+where such a gap lies between two SLVT cells one of them becomes LVT
+(106 fillers and 28 hold and input buffers in the lane).
 
 No ECO build under this ban is signed off yet. The last ECO sign-offs were
 made under a narrower ban that left the nested gates and the SLVT filler in

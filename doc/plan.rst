@@ -759,10 +759,14 @@ placement and pins stay as frozen. The script replaces each banned instance in
 place with allowed cells of the same function (a nested gate becomes an AO21
 or OA21 and a NAND2, NOR2 or AOI21, a wide AOI or OAI its non-inverting twin
 and an inverter, an SLVT cell below x1 its LVT twin), using the free area that 48%
-utilization leaves, then repairs timing under the new capacitance and fills
-again with the R and L fillers. A round that replaces cells routes every net
-anew, globally and in detail, since the split gates change nets all over a
-level; the later rounds reroute only the nets that they change. The ECO builds
+utilization leaves, then repairs timing under the new capacitance. A round
+that replaces cells routes every net anew, globally and in detail, since the
+split gates change nets all over a level, and times the nets that touch no
+replaced cell on the round's start extraction; the later rounds reroute only
+the nets that they change. The finish fills with the R and L fillers and the
+two-site SLVT filler; since the one-site SLVT filler is banned, each gap of
+an odd number of sites beside an SLVT cell first gets a one-site LVT filler
+at its end, so that it is filled with LVT (``flow/kit_finish.tcl``). The ECO builds
 have their own sign-off configurations with the same locked limits and a
 ``[frozen]`` table, and no banned instance, physical cells included, may
 remain at any level. The margins kept for it are the 55 ps under the insertion

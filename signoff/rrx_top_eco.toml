@@ -20,11 +20,12 @@ gds = "build/eco/rrx_top/final.gds"
 # the same function, and split a banned nested gate in two; ports, pins,
 # their order and the outline stay. The item logic is not kept: it allows
 # sizes, buffers, inverter pairs, cloned gates and pin swaps only, so it
-# counts each split nested gate (121 at this level) and every register or
-# macro input behind one as a change (4,069 changes on the lane's
-# first-round ECO database of run kit-e9). The ECO's function is proved by
-# equiv against the synthesized netlist, register by register; the
-# macros' places are held by the ECO itself (flow/kit_eco.tcl, FLW-0085).
+# counts each split nested gate (124 at this level on run top-23) and
+# every register or macro input behind one as a change (4,069 changes on
+# the lane's first-round ECO database of run kit-e9). The ECO's function is
+# proved by equiv against the synthesized netlist, register by register;
+# the macros' places are held by the ECO itself (flow/kit_eco.tcl,
+# FLW-0085).
 [frozen]
 start = "build/rrx_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
