@@ -203,10 +203,11 @@ Open
   lane-19 (run kit-eco-3) they did not recur, and the ECO's repair did not
   change (no fanout cap or wire length limit was added).
 - Under the full ban both levels hold banned instances (1,880 nested
-  gates in the lane, 121 at the top). Their split in the lane is run
-  kit-e9 (``signoff-12.rst``), whose first round routes every net anew and
-  ends clean at -44.2 ps of setup in the flow's timing; it has no sign-off
-  yet, and the top's split has not run.
+  gates in the lane, 124 at the top of run top-23). Their split in the lane
+  is run kit-e9 (``signoff-12.rst``), whose first round routes every net
+  anew; with its odd SLVT gaps closed at the finish it reads SIGNOFF PASS at
+  ``rrx_lane-eco`` (setup +21.3 ps, hold +8.3 ps; ``signoff-13.rst``). The
+  top's split is run kit-t2 (``signoff-13.rst``).
 - The frozen table keeps ports, pins, pin order and outline. The item
   logic is left out: on kit-e9's first-round database it counted 4,069
   changes, the split gates and every register and SRAM input behind one,
