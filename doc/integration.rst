@@ -129,15 +129,15 @@ SLVT cell is filled with LVT from a one-site LVT filler at its end, and
 where such a gap lies between two SLVT cells one of them becomes LVT
 (106 fillers and 28 hold and input buffers in the lane).
 
-No ECO build under this ban is signed off yet. The last ECO sign-offs were
-made under a narrower ban that left the nested gates and the SLVT filler in
-place: the lane's (run kit-e6 on lane-21, ``runs/signoff-9.rst``) read
-SIGNOFF PASS at +23.2 ps of setup and +8.2 ps of hold, with the lane's mean
-clock arrival 10.6 ps later at SS and its skew 64.3 ps; the top's (run
-kit-e5 on top-21, ``runs/signoff-8.rst``) read SIGNOFF FAIL on six slew
-pins of the broadcast nets and 2.6 ps of setup at lane 6's ``rslt_``
-inputs. The lane pins' clock arrival moved from about 390 ps to 420 to
-450 ps on the routed trunk.
+Under this ban the ECO lane signs off (run kit-e9 on lane-22,
+``runs/signoff-13.rst``): SIGNOFF PASS at ``rrx_lane-eco``, setup +21.3 ps
+at SS, hold +8.3 ps at FF, skew 62.2 ps, its mean clock arrival 8.6 ps later
+at SS than lane-22's (297.2 against 288.7 ps), drop 0.37%, 36.9 mW. Its
+hand-off (``build/handoff/eco/rrx_lane``) replaces the frozen lane's views
+for a top under the update. The ECO top (run kit-t2 on top-23) is not
+signed off: it misses setup at SS on the issue queue's input ports and
+inside the issue queue and swizzle checker, so the frozen top's hand-off
+remains the top's only one.
 
 Hand-off views
 --------------

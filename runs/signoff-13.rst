@@ -100,3 +100,92 @@ Against lane-22 the ECO added 2,096 cells, resized 2,070, moved 1,420 and
 rerouted 30,767 nets (the sign-off's frozen figures). Equiv proves the
 layout against the synthesis on the updated Liberty, and rtl against the
 RTL. ``runs/signoff.csv`` holds the figures under ``rrx_lane-eco``.
+
+Top's kit-update ECO: first try, run kit-t1
+-------------------------------------------
+
+``make eco-top`` on top-23 with the ECO lane's views. The round split the
+top's 124 nested gates and timed every net on placement estimates, as the
+lane's first round had (``flow/kit_eco.tcl`` then). At the top that put the
+registers' clock at 1,269 to 1,349 ps at SS (about 700 ps on the frozen
+top's extraction), setup at -121.3 ps and hold at -341.2 ps at FF (a
+ctrl_clk to core_clk path at 571 against 1,063 ps of clock at FF). The
+clock-head correction added 13 delay buffers on ``clock_control`` against
+those figures and the hold repair 185 hold buffers and 467 hold cells, so
+the run was stopped by hand before its route.
+
+Once the banned cells have given way, every net is now estimated from
+placement and the start's extraction is read again for every net that
+touches no replaced cell: a copy of the start SPEF without the nets of the
+replaced cells, whose couplings from other nets to them are grounded at
+the other net's node (``kept_nets_spef``). On a scratch test on the frozen
+lane with 200 nested gates removed, the copy read with no unmatched node
+and timed as the whole SPEF (setup -8.1 ps, hold +5.7 ps), where placement
+estimates alone read -0.3 ps and -12.1 ps.
+
+A make run started to sign off the lane (``make -o
+build/eco/rrx_lane/final.odb signoff-eco-lane``) began the lane's first
+round again, since that change is an input of the lane's rounds, and was
+stopped within two minutes. It overwrote the first round's log of run
+kit-e9 (now ``9_eco_1.aborted.log``; its figures are in ``signoff-12.rst``)
+and rewrote the round's stamp, so the lane's ECO stamps no longer match its
+outputs and make would run its rounds again; the databases were not
+touched. The lane's sign-off and the top's runs were started without make
+on the lane's ECO stages.
+
+Top's kit-update ECO: run kit-t2
+--------------------------------
+
+``make -o build/eco/rrx_lane/abstract.lef -o build/eco/rrx_lane/final.gds
+eco-top`` on 8 threads. The frozen top on the updated extraction reads
+-31.9 ps of setup at SS (start figures: registers' clock 762.0 ps on
+average, 784.5 ps at the latest).
+
+===== ========================================================= ====================
+round changes                                                   after the round
+===== ========================================================= ====================
+1     124 nested gates split; 526 nets of them on placement      setup -45.0 ps (TNS
+      estimates, the rest on the start's extraction: setup       -693.4 ps), hold
+      -66.8 ps, hold +1.2 ps at the round's start; clock heads   -13.8 ps at FF
+      to the lane views' goal (760 ps): 3 delay buffers; slew    (+19.7 ps at TT)
+      repair 46 buffers and 2 nets by length; setup repair at
+      176 endpoints to +25.0 ps on estimates (91 buffers, 501
+      resized, 109 pin swaps); hold: 13 hold buffers and 7 hold
+      cells; 869 cells changed; every net globally routed anew
+      (499,243 um against 503,783 um at the frozen global route)
+      and the wires of 23,205 more signal nets cleared; detailed
+      route clean in 7 iterations (4,187 s for the round)
+2     on round 1's extraction: slew repair 58 buffers; setup     setup -39.4 ps (TNS
+      repair at 134 endpoints from -31.3 ps to +25.1 ps on       -809.3 ps), hold
+      estimates (23 buffers, 179 resized, 58 pin swaps); hold    +0.9 ps at FF
+      repair at 258 endpoints, 62 hold cells; 520 cells
+      changed, 1,046 nets cleared; the route stopped once on
+      DRT-1231 (``u_issue_queue.entry[271]/SI``, a kept net,
+      ``FLW-0059``) and ran again (4,561 s for the round)
+3     sizing only: setup repair at 131 endpoints from -39.4 ps   setup -30.9 ps, hold
+      to +25.1 ps on estimates (215 resized: 43 up, 172 Vt; 76   +11.6 ps at FF
+      pin swaps); hold: 3 hold buffers and 56 hold cells; 359    (+19.7 ps at TT)
+      cells changed, 852 nets cleared; route clean in 4
+      iterations (2,238 s for the round); no banned instance
+===== ========================================================= ====================
+
+In both rounds the repair reached +25 ps on placement estimates for the
+nets that it changed, and the routed extraction read 64 to 70 ps less.
+Round 2's worst path runs from ``u_issue_queue.entry[86]`` to
+``u_swizzle.distinct[0]``: its launching register's clock comes at
+851.3 ps against the capturing one's 745.6 ps (75.6 ps of it given back as
+reconvergence pessimism), and a NOR4xp75 drives 15.1 fF at 258 ps of slew
+(128.0 ps) on the way.
+
+The finish (``flow/kit_finish.tcl``) placed 458 one-site LVT fillers and
+swapped 19 SLVT cells, among them ``place8135`` and ``place11342`` with
+14.0 and 14.4 ps of setup slack on round 3's extraction, and filled the top
+(1,742,204 fillers). Its timing on its own extraction reads -45.8 ps at SS
+(TNS -823.7 ps), on ports into the issue queue: ``issue_bundle[18]`` to
+``u_issue_queue.entry[18]`` passes two HB4xp67 hold cells of the routed
+repair (126.6 and 126.8 ps at SS), the port buffer and two more hold cells
+of the ECO (``hold13078``, ``kit2_hold_2515577``), against a capture clock
+of 746.2 ps and an input budget counted from 856.0 ps. The finish picks, of
+two SLVT cells around a one-site gap, the one with more slack; both may be
+on critical paths, as here.
+

@@ -17,9 +17,9 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 ## Status
 
 The design is **not signed off**: the frozen build signs off at both
-levels at its current RTL, but the kit-update ECO of neither level has a
-passing sign-off under the kit update's full ban, and the project's flat
-timing and clock checks fail (below).
+levels at its current RTL, and the lane's kit-update ECO under the kit
+update's full ban signs off, but the top's does not, and the project's
+flat timing and clock checks fail (below).
 
 The lane signs off on its own. Run lane-22, made by make from an empty
 build folder with the inputs of run lane-21, repeats it figure for figure
@@ -42,21 +42,31 @@ change no input of the stages that the top had made by then.
 The kit update bans every inverting AND-OR gate of four or more inputs
 in every Vt, the nested A2O1A1I, A2O1A1O1I and O2A1O1I included, and the
 SLVT xp5 filler (`runs/kit-update.rst`). The frozen layouts hold 1,880
-nested gates in the lane and 121 at the top, which the ECO splits into an
-AO21 or OA21 and a NAND2, NOR2 or AOI21 of the same Vt; the ECO fills with
-the R and L fillers only, and `make check-banned` reads the placed DEF,
-fillers included. A round that splits or swaps cells routes every net
-anew, globally and in detail. Run kit-e9, the lane's ECO on lane-22 under
-the full ban, split the 1,880 gates in its first round and routed clean
-(setup -44.2 ps, hold +8.0 ps after the round); after its third round
-setup reads +21.3 ps and hold +8.3 ps at FF in the flow's timing, with no
-banned instance. Its finish stops on the fill: the update bans the only
-one-site SLVT filler, and the x1 SLVT filler that takes its place cannot
-fill an SLVT gap of an odd number of sites (DPL-0002), so the ECO lane has
-no final database or sign-off yet. The ECO lane's last sign-off, run
-kit-e6 (SIGNOFF PASS at `rrx_lane-eco`, setup +23.2 ps), was made under the
-narrower ban and keeps those gates and the SLVT filler, so it does not meet
-the requirement. No ECO top has been made on top-23.
+nested gates in the lane and 124 at the top, which the ECO splits into an
+AO21 or OA21 and a NAND2, NOR2 or AOI21 of the same Vt. A round that splits
+or swaps cells routes every net anew, globally and in detail. The ECO fills
+with the R and L fillers and the two-site SLVT filler; each gap of an odd
+number of sites beside an SLVT cell first gets a one-site LVT filler, and
+`make check-banned` reads the placed DEF, fillers included.
+
+The lane's ECO under the full ban, run kit-e9 on lane-22, reads **SIGNOFF
+PASS** at `rrx_lane-eco` (29 checks passed; setup +21.3 ps at SS, hold
++8.3 ps at FF, drop 0.37%, skew 62.2 ps, DRC and LVS clean;
+`runs/signoff-13.rst`), compared with the RTL synthesized on the updated
+Liberty. Its three rounds were made by the flow at commit `fe2165c` and
+its finish at `26ee754`; the commits between them change nothing that the
+rounds read but the finish's filler list. The first round's timing changed
+after that (commit `b8be46d`, for the top), so `make eco-lane` at the
+current commit runs the lane's rounds again, and no lane was made that way.
+
+The top's ECO under the full ban, run kit-t2 on top-23 with the ECO
+lane's views, split the top's 124 nested gates and routed clean in each of
+its three rounds, but its setup repair does not converge: each round
+reaches +25 ps on placement estimates for the nets that it changes, and the
+routed extraction reads 64 to 70 ps less (-45.0, -39.4 and -30.9 ps at SS
+after rounds 1 to 3). The finish reads -45.8 ps on the issue queue's input
+ports, through hold cells of the routed repair and the ECO.
+TOP_SIGNOFF_VERDICT
 
 Open, each with its row in `signoff/pending` where a figure exists:
 
@@ -71,13 +81,14 @@ Open, each with its row in `signoff/pending` where a figure exists:
   720.4 ps against 714 ps (`make clock-check`, runs lane-22 and top-23).
   Two trunk designs were built; a third, with wide wires on M6 and M7, is
   not.
-- The kit-update ECO of both levels under the full ban (run kit-e9 on the
-  lane; none yet on the top), their sign-off, own checks and hand-off.
+- The top's kit-update ECO under the full ban (run kit-t2): setup at SS
+  (`signoff/pending`), and with it the ECO's flat timing, clock check and
+  the top's ECO hand-off. The ECO lane's hand-off is written.
 
 No `make signoff` from one fresh clone has been run on these builds, and
 release 1.0 is not made. `runs/signoff.csv` holds the lane's figures of run
-lane-22 (equal to lane-21's), the ECO lane's of run kit-e6, the top's of run
-top-23 and the ECO top's of run kit-e5.
+lane-22 (equal to lane-21's), the ECO lane's of run kit-e9, the top's of run
+top-23 and the ECO top's of run kit-t2.
 
 In the table, the lane's figures come from run lane-21, which lane-22
 repeats, and the top's and those across both levels from run top-23.
@@ -96,7 +107,7 @@ repeats, and the top's and those across both levels from run top-23.
 | static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.35%; top 1.35% | lane-21, top-23 |
 | DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-21, top-23 |
 | power | lane 36.2 mW, top 297.5 mW on the workload | lane-21, top-23 |
-| kit update | under the narrower ban the update cost the frozen lane 41.9 ps of setup in the flow's timing (to -15.6 ps) and about 10 ps of mean clock arrival, and the ECO lane signed off at +23.2 ps; under the full ban no ECO build is signed off, and the lane's ECO reads +21.3 ps after its three rounds in the flow's timing, its fill not yet done | kit-e6, kit-e9 |
+| kit update | in the flow's timing the update takes the frozen lane from +26.3 to -15.6 ps of setup and the frozen top from +6.6 to -31.9 ps; under the full ban the ECO lane signs off at +21.3 ps setup and +8.3 ps hold, and the ECO top misses setup (-45.8 ps at its finish in the flow's timing) | kit-e9, kit-t2 |
 
 ![Routed top, run top-23: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
@@ -160,9 +171,14 @@ run takes hours and stays out of CI.
 The kit update (`make kit-update`, `runs/kit-update.rst`) is applied as an
 ECO on the frozen routed databases: `make eco-lane` and `make eco-top` write
 the ECO builds to `build/eco/LEVEL` with the updated views
-(`flow/kit_eco.tcl`, three rounds of repair and incremental routing, each in a process of its own), and
+(`flow/kit_eco.tcl`, three rounds of repair and routing, each in a process
+of its own, then the finish through `flow/kit_finish.tcl`, which closes the
+odd gaps beside SLVT cells before the fill). Like the frozen stages, the ECO
+stages rerun when the content of their inputs changes.
 `signoff/rrx_lane_eco.toml` and `signoff/rrx_top_eco.toml` judge them
-against the same limits, with a `[frozen]` table against the frozen build.
+against the same limits, with a `[frozen]` table against the frozen build,
+and compare them with the RTL synthesized on the updated Liberty (`make
+build/eco/LEVEL/1_synth.v`).
 `make signoff` runs them after the frozen levels. `make handoff` collects
 GDS, netlist, SPEF, SDC per mode, pin order and the lane's LEF and Liberty
 for both builds (`doc/integration.rst`, Hand-off views).
