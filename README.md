@@ -66,7 +66,7 @@ reaches +25 ps on placement estimates for the nets that it changes, and the
 routed extraction reads 64 to 70 ps less (-45.0, -39.4 and -30.9 ps at SS
 after rounds 1 to 3). The finish reads -45.8 ps on the issue queue's input
 ports, through hold cells of the routed repair and the ECO.
-TOP_SIGNOFF_VERDICT
+Its sign-off run is recorded in `runs/signoff-13.rst`.
 
 Open, each with its row in `signoff/pending` where a figure exists:
 
