@@ -189,3 +189,30 @@ of 746.2 ps and an input budget counted from 856.0 ps. The finish picks, of
 two SLVT cells around a one-site gap, the one with more slack; both may be
 on critical paths, as here.
 
+
+Own checks of the ECO builds
+----------------------------
+
+Run as the steps of ``make own-signoff-checks-eco`` one by one, without
+make's stages of the ECO lane (whose stamps are stale, above):
+
+* floorplan checks (``scripts/check_floorplan.tcl``): lane 49.20%
+  utilization inside its 47.5% to 50% window, pins, banks, keep-outs and
+  5 scan chains; top 82.97%, 2,329 taps, lanes, pins and 3 top chains:
+  pass.
+* ``make check-banned``: 0 banned instances of 701,940 in the lane's DEF
+  and of 1,766,391 in the top's, fillers included: pass.
+* scan flush of both ECO netlists (``make scan-flush
+  SCAN_OUT=build/scansim/eco``, ECO netlists): 5 chains and 4,596 flops in
+  the lane, 43 chains and 37,711 flops across the top, all zero, all one
+  and random starts: pass.
+* SLVT share: lane 1.32%, top 4.11% against 35%: pass.
+
+Hand-off
+--------
+
+The ECO lane's hand-off was written by the commands of ``make
+handoff-eco``'s lane target, run by hand for the same reason: 12 files with
+their checksums in ``build/handoff/eco/rrx_lane`` (GDS, netlist, SPEF per
+corner, LEF, Liberty per corner, SDC per mode, pin order). The ECO top's
+hand-off is not written, since the ECO top is not signed off.
