@@ -182,6 +182,10 @@ kit-e9  ECO round 2     +5.2     0.0      +7.9 n/a      0   4,239.7    signoff-1
 kit-e9  ECO round 3     +21.3    0.0      +8.3 n/a      0   4,239.9    signoff-12.rst
 kit-e9  finish          +16.8    0.0      n/a  n/a      0   4,239.9    signoff-13.rst
 kit-e9  sign-off        +21.3    n/a      +8.3 0        0   4,161.6    signoff-13.rst
+kit-t2  ECO round 1     -45.0    -693.4   -14  n/a      0   2,140.5    signoff-13.rst
+kit-t2  ECO round 2     -39.4    -809.3   +0.9 n/a      0   2,162.8    signoff-13.rst
+kit-t2  ECO round 3     -30.9    -454.2   +12  n/a      0   2,170.0    signoff-13.rst
+kit-t2  finish          -45.8    -823.7   n/a  n/a      0   2,170.0    signoff-13.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
