@@ -152,9 +152,10 @@ round changes                                                   after the round
       176 endpoints to +25.0 ps on estimates (91 buffers, 501
       resized, 109 pin swaps); hold: 13 hold buffers and 7 hold
       cells; 869 cells changed; every net globally routed anew
-      (499,243 um against 503,783 um at the frozen global route)
-      and the wires of 23,205 more signal nets cleared; detailed
-      route clean in 7 iterations (4,187 s for the round)
+      (499,243 um against 503,783 um at the frozen global
+      route) and the wires of 23,205 more signal nets cleared;
+      detailed route clean in 7 iterations (4,187 s for the
+      round)
 2     on round 1's extraction: slew repair 58 buffers; setup     setup -39.4 ps (TNS
       repair at 134 endpoints from -31.3 ps to +25.1 ps on       -809.3 ps), hold
       estimates (23 buffers, 179 resized, 58 pin swaps); hold    +0.9 ps at FF
@@ -169,8 +170,8 @@ round changes                                                   after the round
       iterations (2,238 s for the round); no banned instance
 ===== ========================================================= ====================
 
-In both rounds the repair reached +25 ps on placement estimates for the
-nets that it changed, and the routed extraction read 64 to 70 ps less.
+In every round the repair reached +25 ps on placement estimates for the
+nets that it changed, and the routed extraction read 56 to 70 ps less.
 Round 2's worst path runs from ``u_issue_queue.entry[86]`` to
 ``u_swizzle.distinct[0]``: its launching register's clock comes at
 851.3 ps against the capturing one's 745.6 ps (75.6 ps of it given back as
@@ -216,3 +217,66 @@ handoff-eco``'s lane target, run by hand for the same reason: 12 files with
 their checksums in ``build/handoff/eco/rrx_lane`` (GDS, netlist, SPEF per
 corner, LEF, Liberty per corner, SDC per mode, pin order). The ECO top's
 hand-off is not written, since the ECO top is not signed off.
+
+Sign-off of the ECO top, run kit-t2
+-----------------------------------
+
+``signoff run signoff/rrx_top_eco.toml -j 14 --record`` on run kit-t2's
+finish, with the pending rows of run kit-e5 still in place when it started
+(their figures were replaced by this run's afterwards):
+
+* pass: lock, size, design, structure, equiv (against the synthesis on the
+  updated Liberty), coverage, bench, gatesim, rtl, crossings, frozen
+  (ports, pins, pin order, outline), mutants, LVS, power, placement, grid,
+  macros, IR, parasitics, corners.
+* electrical: ``slew/func/SS`` and ``slew/shift/SS`` fail on one pin,
+  ``clock_trunk_root_1/A`` at 323.0 ps against 320 ps, the input of the
+  core clock trunk's root buffer. The frozen top's worst pin at SS was
+  ``place9630/A`` at 306.1 ps; the six broadcast-net pins of run kit-e5 are
+  under the limit. What raised this net's slew was not traced.
+* slack: ``setup/func/SS`` fails, -31.6 ps on 34 of 5,857 endpoints
+  (465.2 ps in all), worst ``issue_bundle[18]`` into
+  ``u_issue_queue.entry[18]``; hold passes in every mode and corner.
+* pass after them: DRC (0 markers judged), clocks, exceptions,
+  constrained, SDC, routing (0 router markers), levels, goals.
+
+::
+
+   SIGNOFF OPEN rrx_top-eco (not signed off): 28 passed; open: slack,
+   electrical; not applicable: antenna, rebuilt, faults, record
+
+OPEN means that every miss is on the pending list; it is not a sign-off.
+Its other figures: hold +11.1 ps at FF (+26.2 ps at SS), drop 1.37%,
+clock skew 46.4 ps, port skew 27.1 ps, mean core clock arrival 791.6 ps at
+SS (689.5 ps on top-23), 303.5 mW, cell area 2,102.1 um2; against top-23
+the ECO added 548 cells, resized 1,081, moved 411 and rerouted 17,363 nets.
+``runs/signoff.csv`` holds its figures under ``rrx_top-eco``.
+
+Both misses are in ``signoff/pending`` with this run's figures.
+
+Flat timing and clock check of the ECO builds
+---------------------------------------------
+
+``make -f tests/own_checks.mk flat-timing clock-check`` with the ECO
+settings of ``make own-signoff-checks-eco``, on the two ECO sign-off runs
+(668 s and 268 s):
+
+* flat timing fails: setup -26.2 ps at SS in function (368.7 ps in all)
+  at ``u_swizzle.distinct[9]``; hold -1.8 ps at FF in both modes (21.0 ps
+  in all) at lane 0's ``u_result_buf.g_buffer[1].g_item[2].data[82]``, the
+  result buffer through ``rslt_`` as on the frozen build (-2.8 ps there).
+  TT passes, and shift passes at SS and TT.
+* clock check fails: ``core_clk`` insertion up to 880.5 ps (lane 0's
+  ``hold_second[338]``, 754.5 ps on the frozen build) against 595 ps,
+  sinks spread over 135.7 ps (744.7 to 880.5 ps) against 100 ps;
+  ``ctrl_clk`` up to 767.6 ps against 714 ps.
+
+Not done
+--------
+
+* The ECO top's setup at SS and its one slew pin; with them the ECO's
+  flat timing and clock window, and the ECO top's hand-off.
+* The lane's ECO rounds with the current flow: ``make eco-lane`` runs them
+  again (about two hours on 8 threads), and the top's ECO would then run
+  again on that lane's views.
+* Flat hold through ``rslt_`` and the clock caps on the frozen build.

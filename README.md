@@ -63,10 +63,16 @@ The top's ECO under the full ban, run kit-t2 on top-23 with the ECO
 lane's views, split the top's 124 nested gates and routed clean in each of
 its three rounds, but its setup repair does not converge: each round
 reaches +25 ps on placement estimates for the nets that it changes, and the
-routed extraction reads 64 to 70 ps less (-45.0, -39.4 and -30.9 ps at SS
+routed extraction reads 56 to 70 ps less (-45.0, -39.4 and -30.9 ps at SS
 after rounds 1 to 3). The finish reads -45.8 ps on the issue queue's input
 ports, through hold cells of the routed repair and the ECO.
-Its sign-off run is recorded in `runs/signoff-13.rst`.
+Its sign-off reads **SIGNOFF OPEN** at `rrx_top-eco`, not signed off: 28
+checks pass (equiv, LVS, DRC, routing and IR among them; hold +11.1 ps at
+FF), and two are open on the pending list: setup -31.6 ps at SS on 34
+endpoints, worst `issue_bundle[18]` into the issue queue, and one clock
+trunk root pin at 323.0 ps of slew against 320 ps (`runs/signoff-13.rst`).
+The ECO builds' flat timing (setup -26.2 ps, hold -1.8 ps through `rslt_`)
+and clock check (`core_clk` up to 880.5 ps) fail too.
 
 Open, each with its row in `signoff/pending` where a figure exists:
 
