@@ -186,6 +186,7 @@ kit-t2  ECO round 1     -45.0    -693.4   -14  n/a      0   2,140.5    signoff-1
 kit-t2  ECO round 2     -39.4    -809.3   +0.9 n/a      0   2,162.8    signoff-13.rst
 kit-t2  ECO round 3     -30.9    -454.2   +12  n/a      0   2,170.0    signoff-13.rst
 kit-t2  finish          -45.8    -823.7   n/a  n/a      0   2,170.0    signoff-13.rst
+kit-t2  sign-off        -31.6    n/a      +11  0        0   2,102.1    signoff-13.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
