@@ -13,24 +13,10 @@
 # took 115 cells of the lane, some on its worst paths, and setup at the
 # finish fell from +21.3 ps (round 3) to +2.4 ps at SS.
 source flow/common.tcl
+source flow/kit_cells.tcl
 
 if {![info exists kit_update] || $build eq "build/$design"} {
   utl::error FLW 110 "the kit-update finish needs FLOW_TRIAL=flow/kit_update.tcl and a FLOW_BUILD of its own"
-}
-
-# Pin shapes of a master, layer and box per pin, for comparing two masters.
-proc master_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend shapes [list [$mterm getName] [lsort $boxes]]
-  }
-  return [lsort $shapes]
 }
 
 # The gaps of an odd number of sites that an SLVT cell decides, each as
@@ -104,8 +90,7 @@ proc lvt_twin {inst} {
   if {$twin eq "NULL" || [get_lib_cells -quiet */$name] eq ""} {
     utl::error FLW 111 "no LVT cell $name for [$inst getName]"
   }
-  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] ||
-      [master_shapes $twin] ne [master_shapes $master]} {
+  if {![same_footprint $twin $master]} {
     utl::error FLW 112 "$name differs from [$master getName] in footprint or pin shapes"
   }
   return $twin

@@ -63,16 +63,45 @@ build/eco/%/9_eco_2.stamp: build/eco/%/9_eco_1.odb FORCE
 build/eco/%/9_eco_2.odb: build/eco/%/9_eco_2.stamp
 	$(call eco_run,ECO_ROUND=2 $(OPENROAD) flow/kit_eco.tcl,9_eco_2)
 
-build/eco/%/9_eco.stamp: build/eco/%/9_eco_2.odb FORCE
+# The last round writes 9_eco, the name that the flow's finish reads; its
+# database, extraction and reports are kept as 9_eco_3, which the closing
+# stages read.
+build/eco/%/9_eco_3.stamp: build/eco/%/9_eco_2.odb FORCE
 	@flow/stamp.sh $@ build/eco/$*/9_eco_2.stamp
 
+build/eco/%/9_eco_3.odb: build/eco/%/9_eco_3.stamp
+	$(call eco_run,ECO_ROUND=3 $(OPENROAD) flow/kit_eco.tcl,9_eco_3)
+	cd build/eco/$* && mv 9_eco.odb 9_eco_3.odb && mv 9_eco.spef 9_eco_3.spef && \
+		for report in reports/9_eco.*; do mv $$report reports/9_eco_3.$${report#reports/9_eco.}; done
+
+# The closing stages on the routed database (flow/kit_close.tcl): setup
+# repair on the extraction and a global route of the changed nets
+# (9_eco_4_repair), the detailed route with the clock trunk held wide
+# (9_eco_4), and swaps of the same footprint on its extraction (9_eco).
+CLOSE_INPUTS = flow/kit_close.tcl flow/kit_cells.tcl
+
+build/eco/%/9_eco_4_repair.stamp: build/eco/%/9_eco_3.odb FORCE
+	@flow/stamp.sh $@ build/eco/$*/9_eco_3.stamp $(CLOSE_INPUTS) $(ECO_INPUTS)
+
+build/eco/%/9_eco_4_repair.odb: build/eco/%/9_eco_4_repair.stamp
+	$(call eco_run,CLOSE_PASS=repair $(OPENROAD) flow/kit_close.tcl,9_eco_4_repair)
+
+build/eco/%/9_eco_4.stamp: build/eco/%/9_eco_4_repair.odb FORCE
+	@flow/stamp.sh $@ build/eco/$*/9_eco_4_repair.stamp
+
+build/eco/%/9_eco_4.odb: build/eco/%/9_eco_4.stamp
+	$(call eco_run,CLOSE_PASS=route $(OPENROAD) flow/kit_close.tcl,9_eco_4)
+
+build/eco/%/9_eco.stamp: build/eco/%/9_eco_4.odb FORCE
+	@flow/stamp.sh $@ build/eco/$*/9_eco_4.stamp
+
 build/eco/%/9_eco.odb: build/eco/%/9_eco.stamp
-	$(call eco_run,ECO_ROUND=3 $(OPENROAD) flow/kit_eco.tcl,9_eco)
+	$(call eco_run,CLOSE_PASS=swap $(OPENROAD) flow/kit_close.tcl,9_eco)
 
 # The flow's finish, with the odd gaps beside SLVT cells closed first
 # (flow/kit_finish.tcl).
 build/eco/%/final.stamp: build/eco/%/9_eco.odb FORCE
-	@flow/stamp.sh $@ build/eco/$*/9_eco.stamp flow/kit_finish.tcl flow/finish.tcl $(ECO_INPUTS)
+	@flow/stamp.sh $@ build/eco/$*/9_eco.stamp flow/kit_finish.tcl flow/kit_cells.tcl flow/finish.tcl $(ECO_INPUTS)
 
 build/eco/%/final.odb: build/eco/%/final.stamp
 	$(call eco_run,$(OPENROAD) flow/kit_finish.tcl,final)
