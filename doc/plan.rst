@@ -763,7 +763,13 @@ utilization leaves, then repairs timing under the new capacitance. A round
 that replaces cells routes every net anew, globally and in detail, since the
 split gates change nets all over a level, and times the nets that touch no
 replaced cell on the round's start extraction; the later rounds reroute only
-the nets that they change. The finish fills with the R and L fillers and the
+the nets that they change. Three closing stages follow the rounds and time
+every change on the extraction rather than on placement estimates: a setup
+repair by sizing and Vt with the hold slack through each changed cell as a
+guard, a detailed route of the changed nets and of the nets beside the
+clock trunk with the tracks beside the trunk blocked (the first round's
+whole route puts signal runs there), and swaps of the same footprint
+(``flow/kit_close.tcl``). The finish fills with the R and L fillers and the
 two-site SLVT filler; since the one-site SLVT filler is banned, each gap of
 an odd number of sites beside an SLVT cell first gets a one-site LVT filler
 at its end, so that it is filled with LVT (``flow/kit_finish.tcl``). The ECO builds

@@ -2,11 +2,11 @@
 # Three passes after the last round (9_eco_3), each in a session of its
 # own:
 #   CLOSE_PASS=repair  reads 9_eco_3 on its extraction, sizes and swaps Vt
-#                      on the paths under the setup goal with the nets'
-#                      extracted wires (no estimate), legalises and routes
-#                      the changed nets globally: 9_eco_4_repair.
-#   CLOSE_PASS=route   clears the nets beside the clock trunk, holds the
-#                      trunk wide and routes in detail; then extracts:
+#                      on the paths under the setup goal on the nets'
+#                      extracted parasitics (no estimate), legalises and
+#                      routes the changed nets globally: 9_eco_4_repair.
+#   CLOSE_PASS=route   clears the nets beside the clock trunk, blocks the
+#                      tracks beside it and routes in detail; then extracts:
 #                      9_eco_4.
 #   CLOSE_PASS=swap    reads 9_eco_4 on its extraction and swaps cells for
 #                      faster ones of the same footprint and pin shapes
@@ -29,7 +29,7 @@
 # to 56.9 fF, and the slew at clock_trunk_root_1/A went to 323.0 ps at SS
 # against the cells' 320 ps. The route pass clears every net that couples
 # to a trunk net in the last round's extraction and routes it again with
-# the trunk held wide, as the routing stage does.
+# the tracks beside the trunk's runs blocked.
 source flow/common.tcl
 source flow/eco_round.tcl
 source flow/eco_room.tcl
@@ -65,6 +65,19 @@ set close_hold_floor $eco_hold_margin
 # A resized cell may grow by this many sites, so that the legaliser finds
 # room near its place.
 set close_growth_sites 4
+# The cells' maximum transition at SS, which sign-off reads (as the top's
+# routed repair, flow/rrx_top/eco.tcl). The route pass clears only beside
+# the trunk nets whose load slew on the last round's extraction is within
+# close_trunk_slew_room of it: on the first route with the tracks beside
+# all 14 trunk nets blocked, net10655, a BUFx2 to lanes 6 and 7 beside a
+# leaf of the trunk, went from 30.2 to 36.7 fF and 341.9 ps at
+# g_lane[7].u_lane/bcast_sel[32]. Of the 14, the two arms from the trunk's
+# middle to its roots read 311.9 and 323.0 ps after round 3, the next
+# 221.2 ps. The swap pass swaps the driver of a load within
+# close_slew_margin of the limit for a faster cell of the same footprint.
+set close_slew_limit 320.0
+set close_trunk_slew_room 40.0
+set close_slew_margin 10.0
 
 # DATABASE
 set ::clock_tree_built 1
@@ -367,8 +380,60 @@ if {$pass eq "swap"} {
   # The wires stay, so the extraction of the route pass holds for the
   # result, which keeps it.
   set changes [close_setup $close_setup_goal 1]
-  report_changes $changes $build/reports/$stage.changes.txt
   utl::info FLW 118 "[llength $changes] cells swapped for faster cells of the same footprint"
+
+  # SLEW
+  # The driver of each load within close_slew_margin of the slew limit at
+  # SS takes the candidate of the same footprint that gives its net's
+  # loads the least slew, under the same guards as a setup swap.
+  set slew_swaps {}
+  set over {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew >= $close_slew_limit - $close_slew_margin} {
+      lappend over $pin
+    }
+  }
+  foreach pin $over {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set master [$inst getMaster]
+    set worst_slew 0.0
+    foreach load $loads { set worst_slew [expr {max($worst_slew, [get_property $load slew_max])}] }
+    set drivers {}
+    foreach fanin [fanin_drivers $inst] {
+      lappend drivers $fanin [pin_slack $fanin slack_max]
+    }
+    set floor [expr {min([instance_worst $inst slack_min], $close_hold_floor)}]
+    set best ""
+    set best_slew $worst_slew
+    foreach other [swap_candidates $inst 1] {
+      swap_cell $inst $other
+      set slew 0.0
+      foreach load $loads { set slew [expr {max($slew, [get_property $load slew_max])}] }
+      set kept [expr {$slew < $best_slew && [instance_worst $inst slack_min] >= $floor}]
+      foreach {fanin before} $drivers {
+        if {[pin_slack $fanin slack_max] < min($before, $close_setup_goal)} { set kept 0 }
+      }
+      if {$kept} {
+        set best $other
+        set best_slew $slew
+      }
+      swap_cell $inst $master
+    }
+    if {$best ne ""} {
+      swap_cell $inst $best
+      lappend changes [list [$inst getName] [$master getName] [$best getName]]
+      lappend slew_swaps [format "%s %.1f to %.1f ps" [$inst getName] $worst_slew $best_slew]
+    }
+  }
+  utl::info FLW 128 "[llength $over] loads within [format %.0f $close_slew_margin] ps of the slew limit; drivers swapped: [join $slew_swaps {, }]"
+  report_changes $changes $build/reports/$stage.changes.txt
   if {[banned_count]} {
     utl::error FLW 119 "[banned_count] instances of banned cells after the swaps"
   }
@@ -383,9 +448,23 @@ if {$pass eq "swap"} {
 
 # REPAIR PASS
 if {$pass eq "repair"} {
+# The trunk nets whose load slew is within close_trunk_slew_room of the
+# limit on the start's extraction, for the route pass.
+set file [open $build/reports/$stage.trunk.txt w]
+foreach net [$block getNets] {
+  if {[odb::dbStringProperty_find $net clock_trunk_route] eq "NULL"} continue
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  puts $file [format "%s %.1f %d" [$net getName] $worst [expr {$worst >= $close_slew_limit - $close_trunk_slew_room}]]
+}
+close $file
 # The resizer sizes and swaps Vt to the goal, without buffers, on the
 # start's extraction: no parasitics are estimated, so a net whose cells
-# change keeps its extracted wire until it is routed again. On placement
+# change keeps its extracted parasitics in the timer. On placement
 # estimates for the nets that they changed, the top's rounds read 56 to
 # 70 ps more than their routes gave (run kit-t2).
 set_routing_layers -signal M2-$max_route_layer -clock $clock_route_layers
@@ -457,9 +536,10 @@ foreach change [lrange $changes 0 4] {
   }
 }
 
-# A change of the same footprint and pin shapes keeps its place and its
-# wires: the snapshot takes its new master, so that the legaliser locks it
-# and its nets keep their routes.
+# A change of the same footprint and pin shapes keeps its place: the
+# snapshot takes its new master, so that the legaliser locks it. Its nets
+# are routed again all the same, since the resizer removes the wires of
+# every net of a cell that it changes (160 nets on run kit-t3).
 set kept 0
 foreach change $changes {
   lassign $change name from to
@@ -491,24 +571,36 @@ write_stage $stage
 
 # ROUTE PASS
 # A fresh session on the repair pass's database: the nets beside the trunk
-# lose their wires, the trunk is held wide as the routing stage holds it,
-# and every net without wires is routed in detail.
+# lose their wires, the tracks beside the trunk are blocked, and every net
+# without wires is routed in detail.
 if {$pass eq "route"} {
   set_routing_layers -signal M2-$max_route_layer -clock $clock_route_layers
   set cleared {}
   # NETS BESIDE THE TRUNK
   # A level with a trunk of its own (flow/LEVEL/cts.tcl) clears every net
   # that its trunk nets couple to in the last round's extraction, other than the
-  # trunk's own, so that the routing stage's hold of the trunk finds the
-  # tracks beside it free.
+  # trunk's own, so that the blockages below find the tracks beside it
+  # free.
   set trunk_nets {}
+  set all_trunk_nets {}
   if {[file exists flow/$design/cts.tcl]} {
     source flow/$design/cts.tcl
+    set file [open $build/reports/9_eco_4_repair.trunk.txt]
+    set near {}
+    foreach line [split [string trim [read $file]] \n] {
+      lassign $line name slew flag
+      if {$flag} { dict set near $name 1 }
+    }
+    close $file
     foreach net [$block getNets] {
       if {[odb::dbStringProperty_find $net clock_trunk_route] ne "NULL"} {
-        lappend trunk_nets $net
+        lappend all_trunk_nets $net
+        if {[dict exists $near [$net getName]]} {
+          lappend trunk_nets $net
+        }
       }
     }
+    utl::info FLW 127 "[llength $trunk_nets] of [llength $all_trunk_nets] trunk nets within [format %.0f $close_trunk_slew_room] ps of the slew limit"
   }
   if {[llength $trunk_nets]} {
     set trunk_names {}
@@ -556,6 +648,7 @@ if {$pass eq "route"} {
         set net [$block findNet [string map {[ \\[ ] \\]} $name]]
       }
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {[odb::dbStringProperty_find $net clock_trunk_route] ne "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       lappend cleared $net
       incr beside
@@ -563,12 +656,73 @@ if {$pass eq "route"} {
     utl::info FLW 121 "[dict size $trunk_ids] trunk nets couple to [dict size $neighbours] nets; wires of $beside of them cleared"
   }
 
-  if {[llength $trunk_nets]} {
-    clock_tree_before_detailed_route
+  # The trunk keeps its wires, and the tracks beside each of its runs on
+  # the trunk's layers are blocked while the router runs: the band that
+  # the routing stage's wide drawing covers (flow/rrx_top/cts.tcl,
+  # route_shapes), less the run and its spacing, and no band where a
+  # supply shape or another trunk wire lies within it. Held as special wiring instead, as the
+  # routing stage holds it, the router's write-back of pin access points
+  # stopped the session twice on a corrupted heap, once the route had
+  # ended with no violation (odb::dbITerm::setAccessPoint under
+  # drt::io::Writer::updateDbAccessPoints).
+  set blockages {}
+  set tech [ord::get_db_tech]
+  set supplies {}
+  foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} continue
+        dict lappend supplies [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
   }
+  # The trunk's own wires count as such shapes too, beyond the run's own
+  # spacing.
+  foreach net $all_trunk_nets {
+    foreach shape [route_shapes [[odb::dbStringProperty_find $net clock_trunk_route] getValue] 2.0] {
+      lassign $shape kind name x0 y0 x1 y1
+      if {$kind eq "wire"} {
+        dict lappend supplies $name [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set skipped 0
+  foreach net $trunk_nets {
+    foreach shape [route_shapes [[odb::dbStringProperty_find $net clock_trunk_route] getValue] 2.0] {
+      lassign $shape kind name x0 y0 x1 y1
+      if {$kind ne "wide"} continue
+      set layer [$tech findLayer $name]
+      set inner [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+      if {$x1 - $x0 >= $y1 - $y0} {
+        set centre [expr {($y0 + $y1) / 2}]
+        set boxes [list [list $x0 [expr {$centre + $inner}] $x1 $y1] [list $x0 $y0 $x1 [expr {$centre - $inner}]]]
+      } else {
+        set centre [expr {($x0 + $x1) / 2}]
+        set boxes [list [list [expr {$centre + $inner}] $y0 $x1 $y1] [list $x0 $y0 [expr {$centre - $inner}] $y1]]
+      }
+      set spacing [$layer getSpacing]
+      foreach box $boxes {
+        lassign $box a0 b0 a1 b1
+        set clear 1
+        foreach other [expr {[dict exists $supplies $name] ? [dict get $supplies $name] : {}}] {
+          lassign $other c0 d0 c1 d1
+          if {$c0 < $a1 + $spacing && $c1 > $a0 - $spacing && $d0 < $b1 + $spacing && $d1 > $b0 - $spacing} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          lappend blockages [odb::dbObstruction_create $block $layer $a0 $b0 $a1 $b1]
+        } else {
+          incr skipped
+        }
+      }
+    }
+  }
+  utl::info FLW 126 "[llength $blockages] routing blockages beside the trunk's runs, $skipped left out beside other shapes"
   eco_route $build/reports/$stage.drc.rpt $cleared
-  if {[llength $trunk_nets]} {
-    clock_tree_after_detailed_route
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
   }
 
   if {[banned_count]} {

@@ -76,8 +76,9 @@ build/eco/%/9_eco_3.odb: build/eco/%/9_eco_3.stamp
 
 # The closing stages on the routed database (flow/kit_close.tcl): setup
 # repair on the extraction and a global route of the changed nets
-# (9_eco_4_repair), the detailed route with the clock trunk held wide
-# (9_eco_4), and swaps of the same footprint on its extraction (9_eco).
+# (9_eco_4_repair), the detailed route with the tracks beside the clock
+# trunk blocked (9_eco_4), and swaps of the same footprint on its
+# extraction (9_eco).
 CLOSE_INPUTS = flow/kit_close.tcl flow/kit_cells.tcl
 
 build/eco/%/9_eco_4_repair.stamp: build/eco/%/9_eco_3.odb FORCE

@@ -178,8 +178,12 @@ The kit update (`make kit-update`, `runs/kit-update.rst`) is applied as an
 ECO on the frozen routed databases: `make eco-lane` and `make eco-top` write
 the ECO builds to `build/eco/LEVEL` with the updated views
 (`flow/kit_eco.tcl`, three rounds of repair and routing, each in a process
-of its own, then the finish through `flow/kit_finish.tcl`, which closes the
-odd gaps beside SLVT cells before the fill). Like the frozen stages, the ECO
+of its own; then three closing stages through `flow/kit_close.tcl`, which
+time every change on the extraction: a setup repair by sizing and Vt with
+a hold guard, a detailed route with the tracks beside the clock trunk
+blocked, and same-footprint swaps; then the finish through
+`flow/kit_finish.tcl`, which closes the odd gaps beside SLVT cells before
+the fill). Like the frozen stages, the ECO
 stages rerun when the content of their inputs changes.
 `signoff/rrx_lane_eco.toml` and `signoff/rrx_top_eco.toml` judge them
 against the same limits, with a `[frozen]` table against the frozen build,
