@@ -134,10 +134,11 @@ Under this ban the ECO lane signs off (run kit-e9 on lane-22,
 at SS, hold +8.3 ps at FF, skew 62.2 ps, its mean clock arrival 8.6 ps later
 at SS than lane-22's (297.2 against 288.7 ps), drop 0.37%, 36.9 mW. Its
 hand-off (``build/handoff/eco/rrx_lane``) replaces the frozen lane's views
-for a top under the update. The ECO top (run kit-t2 on top-23) is not
-signed off: it misses setup at SS on the issue queue's input ports and
-inside the issue queue and swizzle checker, so the frozen top's hand-off
-remains the top's only one.
+for a top under the update. The ECO top (run kit-t3: run kit-t2's rounds
+on top-23 and the closing stages, ``runs/signoff-14.rst``) meets setup at
+SS (+3.5 ps), hold at FF (+11.9 ps) and the slew limit at sign-off; until
+its full sign-off run is recorded, the frozen top's hand-off remains the
+top's signed-off one.
 
 Hand-off views
 --------------

@@ -187,6 +187,10 @@ kit-t2  ECO round 2     -39.4    -809.3   +0.9 n/a      0   2,162.8    signoff-1
 kit-t2  ECO round 3     -30.9    -454.2   +12  n/a      0   2,170.0    signoff-13.rst
 kit-t2  finish          -45.8    -823.7   n/a  n/a      0   2,170.0    signoff-13.rst
 kit-t2  sign-off        -31.6    n/a      +11  0        0   2,102.1    signoff-13.rst
+kit-t3  closing repair  -18.8    n/a      +12  n/a      n/a 2,172.2    signoff-14.rst
+kit-t3  closing route   -14.1    -34.6    +12  n/a      0   2,172.2    signoff-14.rst
+kit-t3  closing swap    +10.2    0.0      +12  n/a      0   2,172.2    signoff-14.rst
+kit-t3  finish          +3.5     0.0      n/a  n/a      0   2,172.2    signoff-14.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit
@@ -232,6 +236,10 @@ figure. Kit-e4's rows are the flow's own timing at the end of each round,
 on that round's extraction. Top-21's detailed-route row is the repair
 stage's first timing on the routed SPEF; its repair was stopped in its
 second round.
+
+Run kit-t3 is run kit-t2's three rounds followed by the closing stages
+(``signoff-14.rst``). Its closing-repair row is the repair's own reading
+on round 3's extraction, before the changed nets are routed again.
 
 Runs lane-22 and top-23 were made by make from an empty build folder after
 the control-port mend (``signoff-11.rst``); lane-22 has lane-21's inputs and

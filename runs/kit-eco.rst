@@ -207,7 +207,8 @@ Open
   is run kit-e9 (``signoff-12.rst``), whose first round routes every net
   anew; with its odd SLVT gaps closed at the finish it reads SIGNOFF PASS at
   ``rrx_lane-eco`` (setup +21.3 ps, hold +8.3 ps; ``signoff-13.rst``). The
-  top's split is run kit-t2 (``signoff-13.rst``).
+  top's split is run kit-t2 (``signoff-13.rst``), closed in setup and slew
+  by the closing stages in run kit-t3 (``signoff-14.rst``).
 - The frozen table keeps ports, pins, pin order and outline. The item
   logic is left out: on kit-e9's first-round database it counted 4,069
   changes, the split gates and every register and SRAM input behind one,

@@ -17,9 +17,11 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 ## Status
 
 The design is **not signed off**: the frozen build signs off at both
-levels at its current RTL, and the lane's kit-update ECO under the kit
-update's full ban signs off, but the top's does not, and the project's
-flat timing and clock checks fail (below).
+levels at its current RTL and the lane's kit-update ECO under the kit
+update's full ban signs off; the top's ECO meets setup, hold and slew at
+sign-off but its full sign-off run with the updated pending list is not
+recorded here, and the project's flat timing and clock checks fail
+(below).
 
 The lane signs off on its own. Run lane-22, made by make from an empty
 build folder with the inputs of run lane-21, repeats it figure for figure
@@ -59,20 +61,21 @@ rounds read but the finish's filler list. The first round's timing changed
 after that (commit `b8be46d`, for the top), so `make eco-lane` at the
 current commit runs the lane's rounds again, and no lane was made that way.
 
-The top's ECO under the full ban, run kit-t2 on top-23 with the ECO
-lane's views, split the top's 124 nested gates and routed clean in each of
-its three rounds, but its setup repair does not converge: each round
-reaches +25 ps on placement estimates for the nets that it changes, and the
-routed extraction reads 56 to 70 ps less (-45.0, -39.4 and -30.9 ps at SS
-after rounds 1 to 3). The finish reads -45.8 ps on the issue queue's input
-ports, through hold cells of the routed repair and the ECO.
-Its sign-off reads **SIGNOFF OPEN** at `rrx_top-eco`, not signed off: 28
-checks pass (equiv, LVS, DRC, routing and IR among them; hold +11.1 ps at
-FF), and two are open on the pending list: setup -31.6 ps at SS on 34
-endpoints, worst `issue_bundle[18]` into the issue queue, and one clock
-trunk root pin at 323.0 ps of slew against 320 ps (`runs/signoff-13.rst`).
-The ECO builds' flat timing (setup -26.2 ps, hold -1.8 ps through `rslt_`)
-and clock check (`core_clk` up to 880.5 ps) fail too.
+The top's ECO under the full ban, run kit-t3, is run kit-t2's three
+rounds on top-23 with the ECO lane's views (`runs/signoff-13.rst`), which
+split the top's 124 nested gates and routed clean but ended at -30.9 ps of
+setup, followed by the closing stages of commit `4b2f13f`
+(`flow/kit_close.tcl`): a setup repair by sizing and Vt timed on the
+extraction with a hold guard, a detailed route with the tracks beside the
+clock trunk's two arms blocked, and same-footprint swaps. The flow's timing
+reads +3.5 ps of setup at SS at the finish and +11.9 ps of hold at FF, and
+the trunk root pin that kit-t2 left at 323.0 ps of slew reads 198.4 ps
+(`runs/signoff-14.rst`). Its first sign-off run failed slack and
+electrical only because their pending rows found nothing left to fail:
+setup +3.5 ps at SS, hold +11.9 ps at FF, worst slew 303.3 ps, and every
+other check that it reached passed (LVS and IR among them). The two rows
+are removed; the full run with the list so changed is in
+`runs/signoff-14.rst`.
 
 Open, each with its row in `signoff/pending` where a figure exists:
 
@@ -87,9 +90,9 @@ Open, each with its row in `signoff/pending` where a figure exists:
   720.4 ps against 714 ps (`make clock-check`, runs lane-22 and top-23).
   Two trunk designs were built; a third, with wide wires on M6 and M7, is
   not.
-- The top's kit-update ECO under the full ban (run kit-t2): setup at SS
-  (`signoff/pending`), and with it the ECO's flat timing, clock check and
-  the top's ECO hand-off. The ECO lane's hand-off is written.
+- The top's kit-update ECO (run kit-t3): a full sign-off run with the
+  changed pending list, the ECO builds' flat timing and clock check, and
+  the top's ECO hand-off.
 
 No `make signoff` from one fresh clone has been run on these builds, and
 release 1.0 is not made. `runs/signoff.csv` holds the lane's figures of run
