@@ -84,7 +84,9 @@ corners' drift of the lanes' tree against the top's delay cells leaves hold
 at the ``rslt_`` inputs at FF. The 595 ps insertion cap is missed, and the
 shader core must balance the ALUs and the sequencer against the arrivals
 above; ``signoff/pending`` lists the misses, ``ctrl_clk``'s cap included. The ECO lane's arrivals are
-given below; the ECO top's are not measured yet.
+given below. Across the ECO builds (runs kit-e9 and kit-t3) the clock check
+reads ``core_clk`` sinks from 697.0 to 835.2 ps and ``ctrl_clk`` up to
+767.6 ps at SS.
 
 Power
 -----

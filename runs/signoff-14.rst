@@ -179,4 +179,28 @@ With both rows removed from ``signoff/pending``, a second full run was
 started under its own output folder, and the first was stopped after
 about 5,360 s, in its DRC check, to free memory for the second.
 
-The second run is recorded below once it ends.
+Own checks of the ECO builds
+----------------------------
+
+On the ECO lane of run kit-e9 and the ECO top of run kit-t3, with the
+updated Liberty, by the commands of ``make own-signoff-checks-eco`` run one
+by one (make would first run the ECO lane's rounds again):
+
+* floorplan check of the ECO top: passed (scan chains 444, 443 and 56);
+* ``make check-banned`` on both placed DEFs: 0 banned instances of
+  701,940 in the lane and of 1,765,987 at the top, fillers included;
+* scan flush of both ECO netlists: 5 lane chains and 43 top chains pass
+  from all-zero, all-one and random starts;
+* flat timing (686 s), on the first sign-off run's output: passes in both
+  modes and all corners; setup +3.5 ps at SS (``u_swizzle.distinct[3]``),
+  hold 0.0 ps at FF (lane 0's ``g_item[2].data[82]``), +15.6 ps at TT;
+* clock check (285 s): fails, as on the frozen builds: ``core_clk`` up to
+  835.2 ps against 595 ps, sinks spread over 138.1 ps (697.0 to 835.2 ps)
+  against 100 ps, ``ctrl_clk`` up to 767.6 ps against 714 ps (kit-t2:
+  880.5 ps, 135.7 ps, 767.6 ps);
+* SLVT share: lane 1.32%, top 4.33%, limit 35%: passed.
+
+The ECO top's hand-off (``build/handoff/eco/rrx_top``, 8 files with
+``SHA256SUMS``) was written by the commands of ``make handoff-eco``.
+
+The second sign-off run is recorded below once it ends.
