@@ -59,7 +59,11 @@ Liberty. Its three rounds were made by the flow at commit `fe2165c` and
 its finish at `26ee754`; the commits between them change nothing that the
 rounds read but the finish's filler list. The first round's timing changed
 after that (commit `b8be46d`, for the top), so `make eco-lane` at the
-current commit runs the lane's rounds again, and no lane was made that way.
+current commit runs the lane's rounds again, then the closing stages that
+kit-e9 did not have, and no lane was made that way. For the same reason
+the top's closing stages, finish and sign-off of run kit-t3 were run with
+the make recipes' commands by hand: make would run the lane's rounds
+first, `make -o` on the lane's files included.
 
 The top's ECO under the full ban, run kit-t3, is run kit-t2's three
 rounds on top-23 with the ECO lane's views (`runs/signoff-13.rst`), which
@@ -90,9 +94,12 @@ Open, each with its row in `signoff/pending` where a figure exists:
   720.4 ps against 714 ps (`make clock-check`, runs lane-22 and top-23).
   Two trunk designs were built; a third, with wide wires on M6 and M7, is
   not.
-- The top's kit-update ECO (run kit-t3): a full sign-off run with the
-  changed pending list, the ECO builds' flat timing and clock check, and
-  the top's ECO hand-off.
+- The ECO builds (runs kit-e9 and kit-t3) pass the flat timing (setup
+  +3.5 ps at SS, hold 0.0 ps at FF) and fail the clock check: `core_clk`
+  up to 835.2 ps, spread 138.1 ps, `ctrl_clk` up to 767.6 ps.
+- The top's kit-update ECO (run kit-t3): its full sign-off run with the
+  changed pending list (`runs/signoff-14.rst`). The ECO top's hand-off is
+  written.
 
 No `make signoff` from one fresh clone has been run on these builds, and
 release 1.0 is not made. `runs/signoff.csv` holds the lane's figures of run
@@ -116,7 +123,7 @@ repeats, and the top's and those across both levels from run top-23.
 | static IR drop 3% per rail (0.5% lane, 2.5% top) | lane 0.35%; top 1.35% | lane-21, top-23 |
 | DRC, LVS, antennas | lane and top: DRC and LVS pass, no router marker; no antenna rules in the kit | lane-21, top-23 |
 | power | lane 36.2 mW, top 297.5 mW on the workload | lane-21, top-23 |
-| kit update | in the flow's timing the update takes the frozen lane from +26.3 to -15.6 ps of setup and the frozen top from +6.6 to -31.9 ps; under the full ban the ECO lane signs off at +21.3 ps setup and +8.3 ps hold, and the ECO top misses setup (-45.8 ps at its finish in the flow's timing) | kit-e9, kit-t2 |
+| kit update | in the flow's timing the update takes the frozen lane from +26.3 to -15.6 ps of setup and the frozen top from +6.6 to -31.9 ps; under the full ban the ECO lane signs off at +21.3 ps setup and +8.3 ps hold, and the ECO top reads +3.5 ps setup at SS and +11.9 ps hold at FF at sign-off | kit-e9, kit-t3 |
 
 ![Routed top, run top-23: the eight lanes (grey) along the north edge, the shared logic in the 30 um south strip, port buffer rows along the north edge](doc/top_routed.png)
 
