@@ -204,3 +204,6 @@ The ECO top's hand-off (``build/handoff/eco/rrx_top``, 8 files with
 ``SHA256SUMS``) was written by the commands of ``make handoff-eco``.
 
 The second sign-off run is recorded below once it ends.
+At 5,020 s it had passed lock, size, design, structure, equiv, bench,
+coverage, gatesim, frozen, rtl, grid, crossings, mutants, LVS, macros,
+placement, power, parasitics, electrical, slack and corners.
