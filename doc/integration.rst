@@ -137,10 +137,10 @@ at SS, hold +8.3 ps at FF, skew 62.2 ps, its mean clock arrival 8.6 ps later
 at SS than lane-22's (297.2 against 288.7 ps), drop 0.37%, 36.9 mW. Its
 hand-off (``build/handoff/eco/rrx_lane``) replaces the frozen lane's views
 for a top under the update. The ECO top (run kit-t3: run kit-t2's rounds
-on top-23 and the closing stages, ``runs/signoff-14.rst``) meets setup at
-SS (+3.5 ps), hold at FF (+11.9 ps) and the slew limit at sign-off; until
-its full sign-off run is recorded, the frozen top's hand-off remains the
-top's signed-off one.
+on top-23 and the closing stages, ``runs/signoff-14.rst``) signs off
+(SIGNOFF PASS at ``rrx_top-eco``; setup +3.5 ps at SS, hold +11.9 ps at
+FF), and its hand-off (``build/handoff/eco/rrx_top``) is the top's under
+the update.
 
 Hand-off views
 --------------

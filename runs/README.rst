@@ -191,6 +191,7 @@ kit-t3  closing repair  -18.8    n/a      +12  n/a      n/a 2,172.2    signoff-1
 kit-t3  closing route   -14.1    -34.6    +12  n/a      0   2,172.2    signoff-14.rst
 kit-t3  closing swap    +10.2    0.0      +12  n/a      0   2,172.2    signoff-14.rst
 kit-t3  finish          +3.5     0.0      n/a  n/a      0   2,172.2    signoff-14.rst
+kit-t3  sign-off        +3.5     n/a      +12  0        0   2,104.3    signoff-14.rst
 ======= =============== ======== ======== ==== ======== === ========== =======================
 
 Run lane-15 is ``make final-lane abstract-lane`` from synthesis at commit

@@ -203,7 +203,10 @@ by one (make would first run the ECO lane's rounds again):
 The ECO top's hand-off (``build/handoff/eco/rrx_top``, 8 files with
 ``SHA256SUMS``) was written by the commands of ``make handoff-eco``.
 
-The second sign-off run is recorded below once it ends.
-At 5,020 s it had passed lock, size, design, structure, equiv, bench,
-coverage, gatesim, frozen, rtl, grid, crossings, mutants, LVS, macros,
-placement, power, parasitics, electrical, slack and corners.
+Second sign-off run
+-------------------
+
+``signoff run signoff/rrx_top_eco.toml -j 12 --record`` with the two rows
+removed, in an output folder of its own (6,034 s)::
+
+   SIGNOFF PASS rrx_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record

@@ -57,17 +57,17 @@ rrx_top-eco,bench_lanes,8
 rrx_top-eco,bench_measure_end_ns,3040.1
 rrx_top-eco,bench_measure_start_ns,1164.1
 rrx_top-eco,bench_operands_per_cycle,96
-rrx_top-eco,cell_area_um2,2102.07
+rrx_top-eco,cell_area_um2,2104.3
 rrx_top-eco,core_area_um2,198837
 rrx_top-eco,die_area_um2,200074
 rrx_top-eco,excepted_endpoints,16
 rrx_top-eco,exceptions,10
-rrx_top-eco,hold_slack_ns,0.011104
+rrx_top-eco,hold_slack_ns,0.011916
 rrx_top-eco,max_delays_ns,7.814
 rrx_top-eco,operands_per_lane_cycle,12
 rrx_top-eco,period_ns,0.938
-rrx_top-eco,power_mw,303.486
-rrx_top-eco,setup_slack_ns,-0.031551
+rrx_top-eco,power_mw,303.45
+rrx_top-eco,setup_slack_ns,0.003483
 rrx_top-eco,synth_cells,9357
 rrx_top-eco,timed_endpoints,18088
-rrx_top-eco,wire_length_um,469258
+rrx_top-eco,wire_length_um,469311

@@ -18,9 +18,9 @@ The placed lane of run lane-6 is drawn in `doc/lane_placed.png`.
 
 The design is **not signed off**: the frozen build signs off at both
 levels at its current RTL and the lane's kit-update ECO under the kit
-update's full ban signs off; the top's ECO meets setup, hold and slew at
-sign-off but its full sign-off run with the updated pending list is not
-recorded here, and the project's flat timing and clock checks fail
+update's full ban signs off; the top's ECO under the full ban signs off too
+(run kit-t3, **SIGNOFF PASS** at `rrx_top-eco`); the project's clock
+check fails on both builds, and its flat timing on the frozen build
 (below).
 
 The lane signs off on its own. Run lane-22, made by make from an empty
@@ -77,9 +77,9 @@ the trunk root pin that kit-t2 left at 323.0 ps of slew reads 198.4 ps
 (`runs/signoff-14.rst`). Its first sign-off run failed slack and
 electrical only because their pending rows found nothing left to fail:
 setup +3.5 ps at SS, hold +11.9 ps at FF, worst slew 303.3 ps, and every
-other check that it reached passed (LVS and IR among them). The two rows
-are removed; the full run with the list so changed is in
-`runs/signoff-14.rst`.
+other check that it reached passed (LVS and IR among them). With the two rows
+removed, the second full run reads **SIGNOFF PASS** at `rrx_top-eco`
+(`runs/signoff-14.rst`).
 
 Open, each with its row in `signoff/pending` where a figure exists:
 
@@ -97,14 +97,11 @@ Open, each with its row in `signoff/pending` where a figure exists:
 - The ECO builds (runs kit-e9 and kit-t3) pass the flat timing (setup
   +3.5 ps at SS, hold 0.0 ps at FF) and fail the clock check: `core_clk`
   up to 835.2 ps, spread 138.1 ps, `ctrl_clk` up to 767.6 ps.
-- The top's kit-update ECO (run kit-t3): its full sign-off run with the
-  changed pending list (`runs/signoff-14.rst`). The ECO top's hand-off is
-  written.
 
 No `make signoff` from one fresh clone has been run on these builds, and
 release 1.0 is not made. `runs/signoff.csv` holds the lane's figures of run
 lane-22 (equal to lane-21's), the ECO lane's of run kit-e9, the top's of run
-top-23 and the ECO top's of run kit-t2.
+top-23 and the ECO top's of run kit-t3.
 
 In the table, the lane's figures come from run lane-21, which lane-22
 repeats, and the top's and those across both levels from run top-23.
